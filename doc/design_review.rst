@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults they could
+show with a failing case. Each finding below was fixed in the plan unless the
+table gives a reason, and each is covered by a test, model or flow check.
+Later changes to the architecture get the same review.
+
+The bench runs are named by their ``+test`` argument. The message model and
+the pipeline model are the Murphi models described in doc/protocol.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Line L is shared by cores 1 and 2. Core 1 stores to L and waits for
+       core 2, whose ``inv_ready`` is low. Core 0 then stores to L,
+       invalidates only core 1 and is acknowledged, while core 2 still
+       holds the old line. A fabric write that clears the vector does the
+       same.
+     - serious
+     - An access to a line with a valid pending entry stalls in lookup, so a
+       line has at most one entry.
+     - message model (two writers, slow third core), ``+test=coherence``,
+       ``+test=races``
+   * - R2
+     - A byte store P reads word w in cycle 3, a full store F writes w in
+       cycle 4, and P writes its merge of the old word in cycle 5. F is lost
+       after it was acknowledged.
+     - serious
+     - Until a partial store's write, no access to the same word and no line
+       read starts in that bank.
+     - ``+test=partial``, pipeline model
+   * - R3
+     - With one response buffer, a bank whose line waits for a busy core
+       stops reading. Random traffic then gives about 3,100 accesses per
+       1,000 cycles against the limit of 3,000, before partial stores and
+       stalls.
+     - serious
+     - Two line-sized response buffers per bank that drain in either order,
+       about 2,000 more flops, taken into the size table.
+     - ``+test=workload``, and the same workload on the reference model
+   * - R4
+     - A line read looked up one cycle after a partial store loses a cycle
+       to the store's write, so its eight beats are not consecutive.
+     - moderate
+     - The rule of R2.
+     - ``+test=partial``
+   * - R5
+     - An invalidation for core c waited while the response buffers held any
+       beat for c. A core that walks one bank with four reads outstanding
+       always has beats there, so another core's store waits for thousands
+       of cycles.
+     - moderate
+     - The invalidation waits only for the beats for c that were in the
+       buffers when the store was in lookup.
+     - ``+test=coherence`` (the walk, with a bound on the store
+       acknowledge), pipeline model
+   * - R6
+     - ``rst_n`` is pulsed in mid-traffic while the masters run on. A read
+       that has sent three beats never ends, a late acknowledge lands on a
+       reused entry, the cleared directory leaves a stale copy, and an AXI
+       write loses its B while its remaining W beats join the next burst.
+     - serious
+     - ``rst_n`` is the cluster reset, asserted with the cores and the fabric
+       master. During it and until memory initialization ends every ready is
+       low and ``ack_valid`` is ignored.
+     - ``+test=main_reset``
+   * - R7
+     - The directory's clock gates open only on a directory write, and none
+       happens in reset. A store after reset reads an unknown vector, and in
+       a gate simulation from all ones it invalidates every core.
+     - serious
+     - The synchronized reset is ORed into every gate enable, and the
+       directory's reset value is specified.
+     - four-state reset simulation (Icarus) with a store to a line of each
+       group after reset, signoff's gatesim from all ones
+   * - R8
+     - After a double error is injected into word W, a byte store merges
+       into the bad data and re-encodes it. Three wrong bytes then carry
+       valid check bits and no later read reports an error.
+     - serious
+     - The word is written back with check bits 0 and 1 inverted, logged, and
+       the store acknowledge carries ``rsp_error`` (SLVERR on B). Memory is
+       written with valid check bits after every main reset.
+     - ``+test=ecc``, ``+test=partial``
+   * - R9
+     - An APB read during a long main reset holds ``apb_pready`` low for the
+       whole reset. A short reset just after the ``clk`` side acknowledges a
+       read serves it twice, and the read returns mixed bits without an
+       error.
+     - moderate
+     - The APB side sees the main reset through a synchronizer. A transfer
+       that starts during or spans a main reset ends with ``apb_pslverr``,
+       and after its reset the ``clk`` side waits to see the request low.
+     - ``+test=main_reset`` (APB reads and writes across short and long
+       pulses)
+   * - R10
+     - A channel has about 2,500 um2 of rows. A bank's logic, about
+       1,570 um2, fills 63% of it at synthesis and up to 78% after growth in
+       placement, while the strips stay near 6%.
+     - serious
+     - Queue, lookup, directory and pending table move to the north strip at
+       the channel's mouth, and the response buffers to the south mouth.
+     - tests/check_floorplan.py (density of each channel and strip after
+       global placement)
+   * - R11
+     - The stage budget took 70 ps of register overhead and no skew. An
+       ``SDFHx1`` needs 82 ps to QN and 25 ps of setup at SS, 113 ps
+       derated.
+     - moderate
+     - The budget is 859 ps within a clock branch and about 800 ps between
+       branches.
+     - SS timing of the first placement run, with scan flops, clock gates,
+       derates and uncertainty
+   * - R12
+     - Behind a hand-built trunk the tree builder does not balance the 64
+       gated directory branches against the ungated leaves, and the skew
+       passes the 80 ps limit.
+     - serious
+     - Every clock gate sits at one level of the tree, and ungated leaves
+       get the same number of stages.
+     - the skew script after clock tree synthesis, at SS and FF
+   * - R13
+     - Feeding the mesh along every M9 strap shows under 1% drop whatever
+       the grid, so the IR check proves nothing.
+     - moderate
+     - The mesh is fed at assumed bump sites, a staggered 50 um grid for each
+       rail on M9 (``power.sources``). Giving the block only 1% of the 3% was
+       not adopted, because the block is flat and the whole limit is its own.
+     - signoff's ir check with those sources
+   * - R14
+     - ``PENDING_ENTRIES`` was to be tuned on an unstated count. On the
+       synthesized count it goes near 16 and on the routed count to 4.
+     - moderate
+     - The count held to 50,000 is the synthesized one (``synth_cells``),
+       the only one known when the parameter is set, and the routed count
+       without taps and fill is reported beside it. A lower synthesis target
+       was not adopted, because it would tune on a guess of later growth.
+     - both counts in the run table after the first synthesis and after
+       routing
