@@ -90,13 +90,10 @@ specification.
   the beat is neither read nor counted.
 - A write to a read-only register is ignored and ends without ``pslverr``.
 - INJECT with FIRST equal to SECOND and both enabled inverts that bit once.
-- A fabric beat with no strobe set never reaches a bank, so it invalidates no
-  one. A core store with no enable set is a partial store of its word, which
-  reads, checks and rewrites it and invalidates the other sharers.
+- A fabric beat with no strobe set and a core store with no enable set write
+  nothing, but invalidate the other sharers like any other write.
 - A WRAP burst with an unaligned start address follows the AXI4 address
   rules, the first beat at the start address and the rest aligned.
-- In the line read example of the specification, "line 1 of bank 1" is line
-  address 1, which is line 0 within bank 1.
 
 The model has no cycle timing. Latency, queue depths, back-pressure on
 ``inv_ready``, ``axi_rready`` and ``axi_bready``, the partial store's write slot

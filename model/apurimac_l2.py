@@ -355,9 +355,6 @@ class ApurimacL2:
                 enables = strobe >> 4 * half & 0xF
                 if enables:
                     writes.append((address >> 3 & 7, half, data >> 32 * half & WORD_MASK, enables))
-            if not writes:
-                request.complete()
-                continue
             bank = address >> 6 & 3
             line = address >> 8
             self._submit(bank, request, partial(self._serve_write, bank, line, 0, writes, request))
@@ -434,6 +431,8 @@ class ApurimacL2:
             return False
 
         for beat, half, data, enables in writes:
+            if enables == 0:
+                continue
             if self._write_half(bank_number, line, beat, half, data, enables):
                 request.error = True
         if isinstance(request, Store):
