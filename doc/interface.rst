@@ -209,11 +209,20 @@ Latency
    response path.
 
 Ordering
-   Requests of one core to one bank are served in the order they were
-   accepted, so their responses return in that order. Requests to different
-   banks may complete in any order. A line read's eight beats are never
-   interleaved with another response to the same core. A store acknowledge
-   may come between two line reads.
+   Requests of one core to one bank reach the bank's lookup stage in the
+   order they were accepted. Line reads of one core from one bank return in
+   that order, and a line read's eight beats are never interleaved with
+   another response to the same core. A store acknowledge is sent as soon as
+   its store is complete, so it can come before the beats of an earlier read
+   and after the responses to later requests. The tags tell them apart.
+   Requests to different banks may complete in any order.
+
+Own store into a line being read
+   A line read returns the data of the moment it passed the lookup stage. A
+   core that stores into a line while its own read of that line is
+   outstanding must apply the store to the line when the read's beats arrive,
+   because those beats can be from before the store and the core receives no
+   invalidation of its own store.
 
 Invalidation
    An invalidation names a line (``inv_addr``) and carries an identifier
