@@ -321,6 +321,7 @@ is carried into the ``clk`` domain by a four-phase request and acknowledge
 handshake. With both clocks at their nominal periods a transfer takes between
 3 and 8 cycles of ``pclk`` in its access phase. Offsets not in the table
 below end with ``pslverr`` high and read as zero. Bits not named read as zero.
+A write to a read-only register is ignored and ends without ``pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +375,9 @@ ECC errors
    logged, the raw data bits are returned, and ``rsp_error`` (or SLVERR on
    R) is set for that beat. Two errors in one beat count twice. The log
    holds the most recent error, except that an uncorrectable error is kept
-   until the log is cleared. A partial store that finds its word
+   until the log is cleared. Of several errors in one cycle the log takes an
+   uncorrectable one first, then the lowest bank, then the low half. An error
+   in the same cycle as a CLEAR is counted and logged after the clear. A partial store that finds its word
    uncorrectable merges its bytes into the raw data and writes it back with
    check bits 0 and 1 inverted from their correct value, so that the word
    still reads as uncorrectable. Its acknowledge has ``rsp_error`` set (SLVERR
@@ -388,8 +391,10 @@ Error injection
    set. Bit positions 0 to 31 are data bits and 32 to 38 are check bits
    0 to 6; positions above 38 invert nothing. ARM clears itself when the
    write is done, which STATUS.INJECT_ARMED shows. A full store writes the
-   new data; a partial store writes the merged data. Memory initialization is
-   never injected.
+   new data, and a partial store writes the merged data. With FIRST equal to
+   SECOND and both enabled, that bit is inverted once. A write of INJECT in
+   the cycle in which an injection is done takes effect after it. Memory
+   initialization is never injected.
 
 Resets
 ------
@@ -408,17 +413,23 @@ Main reset (``rst_n``)
    lost.
 
 APB reset (``presetn``)
-   A reset of the APB domain alone ends any open APB transfer without
-   effect. ``apb_pready`` is low during the reset. The counters, the log and
-   INJECT, which live in the ``clk`` domain, keep their values, and traffic
-   on the core and fabric ports goes on.
+   A reset of the APB domain alone ends any open APB transfer.
+   ``apb_pready`` is low during the reset. A write that the ``clk`` domain
+   has already carried out when ``presetn`` is asserted keeps its effect,
+   and any other open transfer has none. The counters, the log and INJECT,
+   which live in the ``clk`` domain, keep their values, and traffic on the
+   core and fabric ports goes on.
 
 APB against a main reset
    The APB side sees the state of the main reset through a synchronizer. A
    transfer that starts while the main reset is asserted, or is open when it
    is asserted, ends with ``apb_pslverr`` high and has no effect, and a read
-   returns zero. During memory initialization the registers are served
-   normally, and STATUS.READY is 0.
+   returns zero. Such a transfer can end after one access cycle. Because the
+   synchronizer takes up to three ``pclk`` cycles, a transfer that starts
+   within three ``pclk`` cycles after ``rst_n`` is released can end the same
+   way. A transfer ends with ``apb_pslverr`` high exactly when it had no
+   effect. During memory initialization the registers are served normally,
+   and STATUS.READY is 0.
 
 Where requests meet
 -------------------
