@@ -238,8 +238,9 @@ Invalidation
 
 Invalidation against a read response
    For one bank and one core, an invalidation is never sent before the read
-   beats for that core that were already in the bank's response buffers
-   when the store reached the bank's lookup stage. So a core that sees beats
+   beats for that core that were in the bank's response buffers, or on their
+   way to them from an earlier lookup, when the store reached the bank's
+   lookup stage. So a core that sees beats
    of line L and then an invalidation of L drops the data it has just read.
    A read of the same core that reaches the lookup stage after the store
    waits until the store's invalidations are acknowledged, and returns the
@@ -421,15 +422,17 @@ APB reset (``presetn``)
    core and fabric ports goes on.
 
 APB against a main reset
-   The APB side sees the state of the main reset through a synchronizer. A
-   transfer that starts while the main reset is asserted, or is open when it
-   is asserted, ends with ``apb_pslverr`` high and has no effect, and a read
-   returns zero. Such a transfer can end after one access cycle. Because the
-   synchronizer takes up to three ``pclk`` cycles, a transfer that starts
-   within three ``pclk`` cycles after ``rst_n`` is released can end the same
-   way. A transfer ends with ``apb_pslverr`` high exactly when it had no
-   effect. During memory initialization the registers are served normally,
-   and STATUS.READY is 0.
+   Every transfer is carried out by the ``clk`` domain, which either serves
+   it or refuses it. It refuses while the main reset is asserted, and after
+   the reset until it has seen the APB side's request low. A refused
+   transfer ends with ``apb_pslverr`` high, has no effect, and a read returns
+   zero, so ``apb_pslverr`` is high exactly when a transfer had no effect.
+   Thus a transfer that is open while the main reset is asserted ends with
+   ``apb_pslverr``, except when the reset is so short that it has ended
+   before the request crosses into the ``clk`` domain, in which case the
+   transfer is served normally. The main reset clears the registers, so it
+   also clears the effect of a write served just before it. During memory
+   initialization the registers are served normally, and STATUS.READY is 0.
 
 Where requests meet
 -------------------

@@ -1,4 +1,4 @@
--- Apurimac-L2 coherence, message level: two cores, the fabric port, one bank, one line
+-- Apurimac-L2 coherence, message level
 
 const
   CORE_COUNT: 2;
@@ -185,7 +185,7 @@ begin
   copy[c].valid := false;
 end;
 
--- Mark every copy and buffered beat of the other cores as missing this store
+-- Ghost marking of stale copies
 procedure mark_missing(writer: PortId; tag: Tag);
 begin
   for c: CoreId do
@@ -442,7 +442,7 @@ ruleset p: PortId do
     assert message.tag = expect_tag[p] "response out of order";
     assert (issued[p][message.tag] = STORE) = (message.kind = STORE_ACK) "response of the wrong kind";
 
-    -- beats clear the R5 snapshot of older invalidations
+    -- R5 snapshot countdown
     if p != FABRIC & message.kind != STORE_ACK then
       for i := 0 to ENTRY_COUNT - 1 do
         if i < inv_count[p] & inv_queue[p][i].wait > 0 then
@@ -516,3 +516,20 @@ liveness "every request can complete"
   forall p: PortId do request_count[p] = 0 & response_count[p] = 0 & outstanding[p] = 0 end
   & forall c: CoreId do inv_count[c] = 0 & ack_count[c] = 0 end
   & !pending_line();
+
+-- Coverage of the collisions the checks depend on
+
+cover "an access stalls on a pending line"
+  pending_line() & exists p: PortId do request_count[p] > 0 end;
+
+cover "a store waits for a slow core"
+  pending_line() & exists c: CoreId do inv_count[c] > 0 & copy[c].valid end;
+
+cover "an invalidation waits behind read beats"
+  exists c: CoreId do inv_count[c] > 0 & inv_queue[c][0].wait > 0 end;
+
+cover "a fabric write invalidates both cores"
+  exists e: EntryId do entries[e].valid & entries[e].count = 2 end;
+
+cover "a store is merged into an outstanding fill"
+  exists c: CoreId do !isundefined(merge[c]) end;
