@@ -39,9 +39,12 @@ def main():
     parser.add_argument("--settings", nargs="*", default=[])
     parser.add_argument("--after", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    options = parser.parse_args()
-    command = options.command[1:] if options.command[:1] == ["--"] else options.command
+    arguments = sys.argv[1:]
+    if "--" not in arguments:
+        sys.exit("stage: give the command after --")
+    split = arguments.index("--")
+    options = parser.parse_args(arguments[:split])
+    command = arguments[split + 1:]
 
     key = key_of(options.inputs, options.settings, options.after)
     stamp = STAMPS / f"{options.name}.key"
