@@ -63,6 +63,7 @@ package apurimac_l2_agents_pkg;
     core_command_t commands[$];
     core_request_t requests[16];
     bit            tag_busy[16];
+    longint        tag_freed[16];
     int            bank_order[4][$];
     int            outstanding;
     int            max_outstanding;
@@ -99,6 +100,9 @@ package apurimac_l2_agents_pkg;
     longint        last_store_ack;
     longint        stalled_since;
     logic [63:0]   line_read_data[8];
+    longint        handshakes[$];
+    longint        read_started[int];
+    longint        read_ended[int];
 
     function new(int index);
       this.index = index;
@@ -125,13 +129,18 @@ package apurimac_l2_agents_pkg;
       last_store_ack = -1;
       for (int b = 0; b < 8; b++)
         line_read_data[b] = '0;
+      handshakes.delete();
+      read_started.delete();
+      read_ended.delete();
     endfunction
 
     // The core is reset with the block, so every request is dropped.
     function void reset();
       commands.delete();
-      for (int t = 0; t < 16; t++)
+      for (int t = 0; t < 16; t++) begin
         tag_busy[t] = 0;
+        tag_freed[t] = -1;
+      end
       for (int b = 0; b < 4; b++)
         bank_order[b].delete();
       for (int i = 0; i < 64; i++)
@@ -179,19 +188,40 @@ package apurimac_l2_agents_pkg;
       return commands.size() == 0 && outstanding == 0 && !presenting;
     endfunction
 
+    // The tag that has been free longest is used next, so that a second response with
+    // the tag of a finished request finds no open request behind it.
     function int free_tag();
+      int chosen = -1;
       for (int i = 0; i < 16; i++) begin
         int t = (next_tag + i) % 16;
-        if (!tag_busy[t])
-          return t;
+        if (!tag_busy[t] && (chosen < 0 || tag_freed[t] < tag_freed[chosen]))
+          chosen = t;
       end
-      return -1;
+      return chosen;
     endfunction
 
     function string describe(int tag);
       core_request_t request = requests[tag];
-      return $sformatf("%s of word %04x (tag %0d, taken in cycle %0d)", request.write ? "store" : "line read",
-                       request.address, tag, request.handshake);
+      string kind = "line read";
+      if (request.write)
+        kind = "store";
+      return $sformatf("%s of word %04x (tag %0d, taken in cycle %0d)", kind, request.address, tag,
+                       request.handshake);
+    endfunction
+
+    function string open_requests();
+      string text = "";
+      for (int t = 0; t < 16; t++) begin
+        if (!tag_busy[t])
+          continue;
+        if (requests[t].write)
+          text = joined(text, {describe(t), " has no acknowledge"});
+        else
+          text = joined(text, $sformatf("%s has %0d of 8 beats", describe(t), requests[t].beats));
+      end
+      if (commands.size() > 0 || presenting)
+        text = joined(text, $sformatf("%0d requests not yet taken", commands.size() + presenting));
+      return text;
     endfunction
 
     // Drive, at the falling edge
@@ -360,8 +390,10 @@ package apurimac_l2_agents_pkg;
       if (now.rsp_last != (request.beats == 7))
         fail($sformatf("%s: rsp_last %b on beat %0d of the line read of %04x", name, now.rsp_last,
                        request.beats, request.address));
-      if (request.beats == 0)
+      if (request.beats == 0) begin
         l1_first_beat(index, line);
+        read_started[int'(request.address)] = cycle;
+      end
       check_beat(beat_index, request.floors[beat*2], request.floors[beat*2+1], index, request.handshake,
                  now.rsp_data, now.rsp_error, $sformatf("%s line read of %04x, beat %0d", name, request.address,
                  beat), version_low, version_high);
@@ -371,6 +403,7 @@ package apurimac_l2_agents_pkg;
       requests[burst_tag].beats++;
       if (requests[burst_tag].beats == 8) begin
         l1_last_beat(index, line);
+        read_ended[int'(request.address)] = cycle;
         in_burst = 0;
         reads_done++;
         finish(burst_tag);
@@ -383,6 +416,7 @@ package apurimac_l2_agents_pkg;
       if (!requests[tag].write)
         void'(bank_order[bank].pop_front());
       tag_busy[tag] = 0;
+      tag_freed[tag] = cycle;
       outstanding--;
     endfunction
 
@@ -408,6 +442,9 @@ package apurimac_l2_agents_pkg;
       presenting = 0;
       stalled_since = -1;
       last_handshake = cycle;
+      handshakes.push_back(cycle);
+      if (handshakes.size() > 64)
+        void'(handshakes.pop_front());
       if (first_handshake < 0)
         first_handshake = cycle;
     endfunction
@@ -511,6 +548,7 @@ package apurimac_l2_agents_pkg;
     int          beats_taken;
     bit          expect_error;
     longint      floors[$];
+    longint      first_data;
     int          written_halves[$];
     longint      written_seqs[$];
     int          written_lines[$];
@@ -534,6 +572,7 @@ package apurimac_l2_agents_pkg;
       beats_taken = 0;
       expect_error = 0;
       returned = 0;
+      first_data = -1;
     endfunction
 
     function int beats();
@@ -622,6 +661,18 @@ package apurimac_l2_agents_pkg;
     function bit idle();
       return read_queue.size() == 0 && read_open.size() == 0 && write_queue.size() == 0 && data_queue.size() == 0 &&
              response_open.size() == 0 && !ar_presenting && !aw_presenting;
+    endfunction
+
+    function string open_transfers();
+      string text = "";
+      if (read_open.size() > 0)
+        text = $sformatf("read id %0d of %04x has %0d of %0d R beats", read_open[0].id, read_open[0].address,
+                         read_open[0].returned, read_open[0].beats());
+      if (response_open.size() > 0)
+        text = joined(text, $sformatf("write id %0d of %04x has no B", response_open[0].id, response_open[0].address));
+      if (read_queue.size() > 0 || write_queue.size() > 0 || data_queue.size() > 0 || ar_presenting || aw_presenting)
+        text = joined(text, "AR, AW or W not yet taken");
+      return text;
     endfunction
 
     function axi_inputs_t drive();
@@ -723,6 +774,8 @@ package apurimac_l2_agents_pkg;
       end
       burst = read_open[0];
       n = burst.returned;
+      if (n == 0)
+        burst.first_data = cycle;
       who = $sformatf("fabric read id %0d of %04x, beat %0d", burst.id, burst.address, n);
       if (now.rid != burst.id)
         fail($sformatf("%s: rid %0d", who, now.rid));

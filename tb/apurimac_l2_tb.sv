@@ -482,13 +482,27 @@ module apurimac_l2_tb;
     return fabric.idle();
   endfunction
 
+  function automatic string open_traffic();
+    string text = "";
+    string part;
+    for (int c = 0; c < CORES; c++) begin
+      part = agents[c].open_requests();
+      if (part != "")
+        text = joined(text, {agents[c].name, ": ", part});
+    end
+    part = fabric.open_transfers();
+    if (part != "")
+      text = joined(text, {"fabric: ", part});
+    return text;
+  endfunction
+
   task automatic wait_idle(int limit, string what);
     int waited = 0;
     while (!all_idle()) begin
       @(posedge clk);
       waited++;
       if (waited > limit)
-        fail($sformatf("%s: traffic still open after %0d cycles", what, limit));
+        fail($sformatf("%s: traffic still open after %0d cycles (%s)", what, limit, open_traffic()));
     end
     @(posedge clk);
   endtask
@@ -1079,6 +1093,24 @@ module apurimac_l2_tb;
       fail($sformatf("bench: %s was not taken in the planned cycles", what));
   endtask
 
+  // The last count requests of core c went out on consecutive handshakes from first_cycle
+  task automatic expect_consecutive_handshakes(int c, int count, longint first_cycle, string what);
+    int size = agents[c].handshakes.size();
+    if (size < count)
+      fail($sformatf("bench: %s: core %0d has only %0d handshakes", what, c, size));
+    for (int i = 0; i < count; i++)
+      if (agents[c].handshakes[size - count + i] != first_cycle + i)
+        fail($sformatf("bench: %s: request %0d of core %0d was taken in cycle %0d, not %0d", what, i, c,
+                       agents[c].handshakes[size - count + i], first_cycle + i));
+  endtask
+
+  // A word of the last line read of core c
+  function automatic void check_word(int c, int address, logic [31:0] expected, string what);
+    logic [31:0] seen = agents[c].line_read_data[(address >> 1) & 7][(address & 1) * 32 +: 32];
+    if (seen != expected)
+      fail($sformatf("%s: core %0d read %08x from word %04x, expected %08x", what, c, seen, address, expected));
+  endfunction
+
   task automatic partial_over_errors(int bank);
     int single_word = word(bank, 20, 1, 0);
     int double_word = word(bank, 21, 6, 1);
@@ -1372,6 +1404,39 @@ module apurimac_l2_tb;
     end while (!quiet);
   endtask
 
+  task automatic older_read_delay(input int line_in_bank, input bit with_younger, output longint delay);
+    longint base = cycle + 4;
+    axi_burst older = make_read(4'h1, 16'(word(2, line_in_bank + 4, 3) << 2), 0, 3, INCR);
+    axi_burst younger = make_read(4'h2, 16'(word(3, line_in_bank + 4, 3) << 2), 0, 3, INCR);
+
+    agents[0].read(word(2, line_in_bank), base);
+    older.earliest = base + 4;
+    younger.earliest = base + 7;
+    fabric.read(older);
+    if (with_younger)
+      fabric.read(younger);
+    wait_idle(200, "fabric reads of banks 2 and 3");
+    if (agents[0].last_handshake != base || older.address_handshake != base + 4 ||
+        (with_younger && younger.address_handshake != base + 7))
+      fail("bench: the core read and the fabric reads of banks 2 and 3 were not taken in the planned cycles");
+    delay = older.first_data - older.address_handshake;
+  endtask
+
+  // Core 0's line read keeps bank 2 busy for eight cycles and holds one of its response
+  // buffers, so a fabric read of bank 2 waits and then meets the beat of a younger read
+  // of bank 3 at the port. This must be the first fabric read after the reset, so that no
+  // earlier beat can give the younger read a turn of its own: R goes in AR order, so the
+  // older read must return as early as it does with no younger read behind it.
+  task automatic fabric_reads_meet();
+    longint met;
+    longint alone;
+    older_read_delay(5, 1, met);
+    older_read_delay(6, 0, alone);
+    if (met != alone)
+      fail($sformatf("%s %0d cycles after AR with a younger read of bank 3 behind it, and %0d cycles without",
+                     "a fabric read of bank 2 returned its R beat", met, alone));
+  endtask
+
   task automatic test_axi();
     logic [1:0]  kinds [3] = '{FIXED, INCR, WRAP};
     int          lengths [3][4] = '{'{0, 3, 1, 2}, '{0, 1, 7, 15}, '{1, 3, 7, 15}};
@@ -1381,6 +1446,7 @@ module apurimac_l2_tb;
 
     power_on();
     set_acks(0, 2);
+    fabric_reads_meet();
     fabric.rready_stall_percent = 25;
     fabric.bready_stall_percent = 25;
     fabric.data_gap_percent = 20;
@@ -2008,6 +2074,128 @@ module apurimac_l2_tb;
                      writer));
   endtask
 
+  // R2 and R4 from one core: full store, byte store and line read of one word on three
+  // consecutive handshakes
+  task automatic race_window_read();
+    longint base;
+
+    // A store of core 0 first leaves it the line's only sharer. Otherwise the full store
+    // waits for invalidations, and the byte store never meets it in the window.
+    agents[0].store(LINE_L + 2, 32'h0, 4'hf);
+    wait_idle(200, "window read: store that clears the other sharers");
+
+    base = cycle + 6;
+    agents[0].store(LINE_L, 32'h4444_4444, 4'hf, base);
+    agents[0].store(LINE_L, 32'h0000_00a5, 4'b0001, base);
+    agents[0].read(LINE_L, base);
+    wait_idle(200, "window read");
+    expect_consecutive_handshakes(0, 3, base, "window read");
+    check_word(0, LINE_L, 32'h4444_44a5, "window read");
+    if (agents[0].read_ended[LINE_L] - agents[0].read_started[LINE_L] != 7)
+      fail("window read: the eight beats of a line read behind a byte store were not consecutive");
+  endtask
+
+  // R2: a full store right behind a byte store of the same word, from one core, from two
+  // cores in one cycle, and to the other word of the beat
+  task automatic race_window_store();
+    longint base = cycle + 6;
+
+    agents[0].store(LINE_L, 32'h0000_00a5, 4'b0001, base);
+    agents[0].store(LINE_L, 32'h5555_5555, 4'hf, base);
+    wait_idle(200, "window store of one core");
+    expect_consecutive_handshakes(0, 2, base, "window store of one core");
+    expect_read(0, LINE_L, 32'h5555_5555, "window store of one core");
+
+    base = cycle + 6;
+    agents[0].store(LINE_L, 32'h0000_00c3, 4'b0001, base);
+    agents[1].store(LINE_L, 32'h6666_6666, 4'hf, base);
+    wait_idle(200, "window store of two cores");
+    expect_handshakes(0, base, 1, base, "window store of two cores");
+    expect_read(1, LINE_L, 32'h6666_6666, "window store of two cores");
+
+    base = cycle + 6;
+    agents[0].store(LINE_L, 32'h0000_005a, 4'b0001, base);
+    agents[1].store(LINE_L + 1, 32'h7777_7777, 4'hf, base);
+    wait_idle(200, "window store to the other word");
+    expect_handshakes(0, base, 1, base, "window store to the other word");
+    agents[1].read(LINE_L);
+    wait_idle(200, "window store to the other word, read");
+    check_word(1, LINE_L, 32'h6666_665a, "window store to the other word");
+    check_word(1, LINE_L + 1, 32'h7777_7777, "window store to the other word");
+  endtask
+
+  // Lines of banks 1 to 3 hold core 0's response path while two lines of bank 0 wait in
+  // that bank's two response buffers
+  task automatic race_oldest_first();
+    int addresses [5] = '{16'h0040 >> 2, 16'h0080 >> 2, 16'h00c0 >> 2, LINE_L, 16'h0200 >> 2};
+    longint base = cycle + 6;
+
+    agents[0].max_outstanding = 8;
+    foreach (addresses[i])
+      agents[0].read(addresses[i], base);
+    wait_idle(300, "two lines of one bank for one core");
+    agents[0].max_outstanding = 4;
+    expect_consecutive_handshakes(0, 5, base, "two lines of one bank for one core");
+    if (agents[0].read_ended[LINE_L] >= agents[0].read_started[16'h0200 >> 2])
+      fail("core 0's line read of byte 0200 started before its older read of byte 0100 in the same bank ended");
+  endtask
+
+  // Store acknowledges of three banks reach one core in the same cycle, each with a second
+  // one behind it, while line reads of the fourth bank hold the core's response path. Each
+  // store must be acknowledged exactly once with its own tag, which the agent checks.
+  task automatic acknowledge_pileup(int core, int read_bank, int line_in_bank);
+    int     banks [3];
+    int     sharers [3];
+    longint invalidations [3];
+    longint stores_before;
+    longint reads_before;
+    bit     taken;
+
+    for (int k = 0; k < 3; k++) begin
+      banks[k] = (read_bank + 1 + k) % BANKS;
+      sharers[k] = (core + 1 + k) % CORES;
+      agents[sharers[k]].read(word(banks[k], line_in_bank));
+    end
+    wait_idle(200, "sharer reads before an acknowledge pile-up");
+
+    // Stores that wait for held acknowledges
+    stores_before = agents[core].stores_done;
+    reads_before = agents[core].reads_done;
+    for (int k = 0; k < 3; k++) begin
+      agents[sharers[k]].ack_hold = 1;
+      invalidations[k] = agents[sharers[k]].invalidations;
+      agents[core].store(word(banks[k], line_in_bank, k + 1), $urandom(), 4'hf);
+    end
+    taken = 0;
+    for (int waited = 0; waited < 100 && !taken; waited++) begin
+      @(posedge clk);
+      taken = 1;
+      for (int k = 0; k < 3; k++)
+        taken &= agents[sharers[k]].invalidations == invalidations[k] + 1;
+    end
+    if (!taken)
+      fail($sformatf("acknowledge pile-up: stores of core %0d did not invalidate each sharer once", core));
+
+    // Line reads, then two stores to each of the three banks
+    agents[core].max_outstanding = 12;
+    for (int i = 0; i < 3; i++)
+      agents[core].read(word(read_bank, line_in_bank + 1 + i, i));
+    for (int i = 0; i < 6; i++)
+      agents[core].store(word(banks[i % 3], line_in_bank + 4 + i / 3, i), $urandom(), i < 3 ? 4'hf : 4'b0110);
+    for (int waited = 0; waited < 100 && !agents[core].in_burst; waited++)
+      @(posedge clk);
+
+    // All held acknowledges in one cycle
+    @(negedge clk);
+    for (int k = 0; k < 3; k++)
+      agents[sharers[k]].ack_hold = 0;
+    wait_idle(400, $sformatf("acknowledge pile-up on core %0d", core));
+    agents[core].max_outstanding = 4;
+    if (agents[core].stores_done != stores_before + 9 || agents[core].reads_done != reads_before + 3)
+      fail($sformatf("acknowledge pile-up: core %0d finished %0d stores and %0d line reads, expected 9 and 3", core,
+                     agents[core].stores_done - stores_before, agents[core].reads_done - reads_before));
+  endtask
+
   task automatic test_races();
     int target;
     longint base;
@@ -2026,6 +2214,15 @@ module apurimac_l2_tb;
       race_r5_beats_first(0, 1, -1);
       race_r5_beats_first(2, 3, 1);
       set_acks(i, 2 * i);
+    end
+    set_acks(0, 2);
+    race_window_read();
+    race_window_store();
+    race_oldest_first();
+
+    for (int c = 0; c < CORES; c++) begin
+      acknowledge_pileup(c, c % BANKS, 150 + c * 16);
+      acknowledge_pileup(c, (c + 2) % BANKS, 158 + c * 16);
     end
 
     // Two cores store to one word in one cycle: the lower port goes first, and the

@@ -36,6 +36,12 @@ package apurimac_l2_tb_pkg;
     $finish;
   endfunction
 
+  function automatic string joined(string text, string part);
+    if (text == "")
+      return part;
+    return {text, "; ", part};
+  endfunction
+
   // Address fields
 
   function automatic int half_bank(int half);
