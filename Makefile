@@ -16,7 +16,7 @@ RTL := rtl/*.sv
 FLOW_INPUTS := flow/*.mk flow/*.tcl flow/*.py constraints/*.sdc
 SIGNOFF := signoff/apurimac_l2.toml
 
-.PHONY: all setup synth floorplan place cts route finish gds views signoff test ci model clean
+.PHONY: all setup synth floorplan place global_place cts route finish views signoff test ci model clean
 
 all: finish
 
@@ -27,7 +27,7 @@ setup:
 
 # Flow stages, each redone only when its inputs change
 synth: setup
-	$(STAGE) synth --after setup --inputs $(RTL) $(FLOW_INPUTS) --settings PENDING_ENTRIES \
+	$(STAGE) synth --after setup --inputs $(RTL) flow/config.mk flow/derive_setup.py constraints/*.sdc --settings PENDING_ENTRIES \
 	  --outputs $(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.v -- \
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -55,6 +55,19 @@ route: cts
 finish: route
 	$(STAGE) finish --after route --inputs $(FLOW_INPUTS) --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	  $(ORFS) do-finish do-gds
+
+# Hand-off views from the final database
+views: finish
+	mkdir -p build/views
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc build/views/
+	$(ORFS) do-generate_abstract
+	cp $(RESULTS)/apurimac_l2.lef $(RESULTS)/apurimac_l2.lib build/views/
+
+# Full sign-off from a clean checkout, with the project's own checks
+signoff: finish
+	signoff run $(SIGNOFF) -j $(NUM_CORES) 2>&1 | tee build/signoff.log
+	bash tests/four_state_reset.sh
+	python3 tests/check_floorplan.py $(RESULTS)/6_final.odb
 
 # Protocol models, outside CI
 include model/murphi/model.mk

@@ -253,8 +253,10 @@ Transition limits
 
 Clock trunks
    The ``clk`` trunk, from the root to the leaf drivers, is routed on M6 and
-   M7 only, with double width and double spacing. At least 95% of its wire
-   must be on those layers. M6 runs east and west and M7 north and south.
+   M7 only. At least 95% of its wire must be on those layers. M6 runs east
+   and west and M7 north and south. A plain double width (64 nm) is not a
+   legal width on M6 and M7, whose width table allows 32 nm and then 160 nm
+   and up, so the trunk rule is 160 nm wide with 64 nm spacing.
 
 Floorplan
 ---------
@@ -510,6 +512,12 @@ M1 and M2 rails run under the rows, and an M8 and M9 mesh is joined to them by
 via stacks. Each macro's M4 supply pins are joined to the mesh by via stacks
 of their own. The supply nets are ``VDD`` and ``VSS``.
 
+The rails climb to the mesh through narrow M7 straps (0.288 um wide, 2.7 um
+apart, about 11% of the M7 tracks). pdngen cannot stack a rail through an M8
+strap to M9, and a direct stack would leave M7 landing pads wider than the
+640 nm that the deck allows (M7.W.2). So M7 carries some supply wire, and the
+signal layers stay M1 to M7 as the limits require.
+
 The block is flat, so the whole 3% limit per rail is its own. Signoff computes
 power and drop at the typical corner, where 3% of 0.7 V is 21 mV. A feed along
 every M9 strap shows almost no drop whatever the grid, so the mesh is instead
@@ -575,6 +583,24 @@ Size
 That is about 46,500 cells at synthesis and about 55,000 after scan, clock
 tree and repair, not counting taps and fill.
 
+The measured size is much larger. The first synthesis of the full RTL gave
+95,852 cells and 20,024 flops with ``PENDING_ENTRIES`` = 8, and 92,593 cells
+and 19,616 flops with 4 (ORFS synthesis, LVT). A bank alone is about 17,900
+cells at 8 entries. Its directory takes 4,854, the two response buffers
+5,770, the pending table 3,029, the queue 1,989 and the read path 1,973. The
+plan underestimated the hold multiplexers of every enabled register (about
+2,000 per bank), the response buffers' write and read selection, and the
+holding registers that the response crossbar needed to keep every path
+between two banks registered. Outside the banks the fabric port takes about
+7,500 cells and the response crossbar about 6,800. Each pending entry costs
+about 800 cells over the four banks, so no value of the parameter comes near
+50,000.
+
+``PENDING_ENTRIES`` is therefore set to 4, the end of the accepted range
+nearest to 50,000, and the planned size is corrected to about 93,000 cells
+at synthesis. With four entries the workload run gives 3271 accesses per 1000
+cycles, above the limit of 3000.
+
 The instance count held to 50,000 is the synthesized netlist's (signoff's
 ``synth_cells``), because it is the only count known when ``PENDING_ENTRIES``
 is set. The first synthesis is counted, and ``PENDING_ENTRIES`` is then set
@@ -602,77 +628,5 @@ core and steady fabric traffic, spread over all banks. It prints
 number of cycles from a read's handshake to its first beat with no other
 traffic. No other run prints either figure.
 
-The figures below are measured by the named run or check and entered here
-with the run that made them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit or aim
-     - Measured by
-     - Measured
-   * - Synthesized instances (``synth_cells``)
-     - 50,000 (target)
-     - first synthesis
-     - not yet measured
-   * - ``PENDING_ENTRIES``
-     - 4 to 16
-     - first synthesis
-     - not yet set
-   * - Cell area and core outline
-     - 54% utilization
-     - RTL freeze synthesis
-     - not yet measured
-   * - Routed instances without taps and fill
-     - reported
-     - routed run
-     - not yet measured
-   * - Channel and strip densities
-     - see table above
-     - tests/check_floorplan.py
-     - not yet measured
-   * - Worst setup slack, SS
-     - 0 ps or more
-     - signoff timing
-     - not yet measured
-   * - Worst hold slack, FF
-     - 0 ps or more
-     - signoff timing
-     - not yet measured
-   * - Insertion delay and skew
-     - 350 ps and 80 ps (aim 300 and 60)
-     - skew script, SS and FF
-     - not yet measured
-   * - Clock trunk wire on M6 and M7
-     - 95% or more
-     - clock scripts
-     - not yet measured
-   * - SLVT share
-     - 25% or less
-     - own script
-     - not yet measured
-   * - Transition violations
-     - none
-     - own script and signoff electrical
-     - not yet measured
-   * - Static IR drop per rail
-     - 3%
-     - signoff ir
-     - not yet measured
-   * - Power at typical
-     - about 70 mW (estimate)
-     - signoff power
-     - not yet measured
-   * - Scan chain lengths
-     - about 2,050 (``clk``)
-     - scan insertion
-     - not yet measured
-   * - ``bank_accesses_per_kcycle``
-     - 3,000 or more
-     - ``+test=workload``
-     - not yet measured
-   * - ``uncontended_read_latency``
-     - 8 or less (aim 7)
-     - ``+test=latency``
-     - not yet measured
+Measured figures are kept with the run that made them in the run table
+(runs/index.rst) and in the README's table of targets against results.

@@ -44,7 +44,6 @@ export PRE_RESIZE_TCL = $(PHYSICAL_DIR)release_regions.tcl
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Timing-driven placement stays off. Its repair_design pass had not finished after 30
-# minutes on the scan_en net (20,000 loads, left free for hold repair), and the regions
-# already fix where each unit goes.
+# Timing-driven placement stays off. Its repair_design pass made no progress in 7 minutes on
+# the full netlist (run 2), against 3 minutes for the whole of wirelength-driven placement.
 export GPL_TIMING_DRIVEN = 0

@@ -82,8 +82,10 @@ foreach inst [$block getInsts] {
 }
 
 # Logic between the registers
-# A flat netlist names only registers. Each unnamed gate joins the unit that most of its
-# neighbours on small nets belong to, round by round outward from the registers.
+# A flat netlist names only registers. Each unnamed gate joins a unit when all of its labelled
+# neighbours on small nets belong to that unit, round by round outward from the registers.
+# Gates between units, such as the crossbars' choice logic, stay free, because a gate pulled
+# into one bank's region and the next into another's zigzags the path across the die.
 for { set round 0 } { $round < 8 } { incr round } {
   set votes [dict create]
   foreach net [$block getNets] {
@@ -108,11 +110,17 @@ for { set round 0 } { $round < 8 } { incr round } {
     }
   }
   set best [dict create]
+  set split [dict create]
   dict for {key count} $votes {
     lassign $key inst label
-    if { ![dict exists $best $inst] || $count > [lindex [dict get $best $inst] 1] } {
-      dict set best $inst [list $label $count]
+    if { [dict exists $best $inst] && [lindex [dict get $best $inst] 0] ne $label } {
+      dict set split $inst 1
     }
+    dict set best $inst [list $label $count]
+  }
+  foreach inst [dict keys $split] {
+    dict unset best $inst
+    dict unset free_logic $inst
   }
   if { [dict size $best] == 0 } {
     break

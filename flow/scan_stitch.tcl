@@ -323,3 +323,7 @@ close $out
 set lengths [lmap {index entry} $chain_flops { llength [lindex $entry 1] }]
 puts "scan_stitch: [dict size $chain_flops] chains of $lengths flops, [llength $first_stages] synchronizers kept whole,\
     [format %.0f [expr {double($wire) / $tech_units}]] um of chain wire, order in $chain_file"
+
+# Port buffers from global placement join the supplies here, since the flow itself connects
+# them only in its final report.
+global_connect

@@ -1,0 +1,5 @@
+# Legal copy of a globally placed database, for the floorplan check in CI
+read_db $::env(PLACED_DB)
+detailed_placement
+check_placement
+write_db $::env(LEGAL_DB)
