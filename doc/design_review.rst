@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults they could
 show with a failing case. Each finding below was fixed in the plan unless the
-table gives a reason, and each is covered by a test, model or flow check.
+table gives a reason, and each is covered by a test, model or flow check, or will be where the table
+says that the check has not run yet.
 Later changes to the architecture get the same review.
 
 The bench runs are named by their ``+test`` argument. The message model and
@@ -119,8 +120,9 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
      - moderate
      - The budget is 859 ps within a clock branch and about 800 ps between
        branches.
-     - SS timing of the first placement run, with scan flops, clock gates,
-       derates and uncertainty
+     - SS timing of the placement runs (runs/), with scan flops, clock gates,
+       derates and uncertainty; placed timing misses by about two periods
+       (run 3), for reasons of wire rather than register overhead
    * - R12
      - Behind a hand-built trunk the tree builder does not balance the 64
        gated directory branches against the ungated leaves, and the skew
@@ -128,7 +130,8 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
      - serious
      - Every clock gate sits at one level of the tree, and ungated leaves
        get the same number of stages.
-     - the skew script after clock tree synthesis, at SS and FF
+     - the skew script after clock tree synthesis, at SS and FF (not yet
+       written or run, since the tree is not built yet)
    * - R13
      - Feeding the mesh along every M9 strap shows under 1% drop whatever
        the grid, so the IR check proves nothing.
@@ -136,7 +139,8 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
      - The mesh is fed at assumed bump sites, a staggered 50 um grid for each
        rail on M9 (``power.sources``). Giving the block only 1% of the 3% was
        not adopted, because the block is flat and the whole limit is its own.
-     - signoff's ir check with those sources
+     - signoff's ir check with those sources (not yet run, since there is
+       no routed layout yet)
    * - R14
      - ``PENDING_ENTRIES`` was to be tuned on an unstated count. On the
        synthesized count it goes near 16 and on the routed count to 4.

@@ -12,5 +12,6 @@ port and an APB control port.
    plan
    interface
    protocol
+   model
    integration
    design_review

@@ -19,7 +19,7 @@ beside this table.
      - Overflow
      - DRC
      - Utilization
-   * - :doc:`r01_first_placement`
+   * - ``r01_first_placement.rst``
      - detailed placement
      - 92,593
      - 146,904
@@ -29,3 +29,23 @@ beside this table.
      - 9.77% of tiles at global placement
      - not routed
      - 61.0%
+   * - ``r02_timing_driven_placement.rst``
+     - global placement (stopped)
+     - 92,593
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - ``r03_free_crossbar_gates.rst``
+     - detailed placement
+     - 92,593
+     - 140,674
+     - -2251
+     - -2273
+     - -0.6
+     - 2.10% of tiles at global placement
+     - not routed
+     - 60.1%

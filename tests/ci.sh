@@ -40,7 +40,7 @@ flow_to_global_place() {
 }
 
 flow_messages() {
-  python3 tests/check_flow_log.py build/flow/logs/asap7/apurimac_l2/base
+  python3 tests/check_flow.py "$RESULTS/3_3_place_gp.odb" --logs build/flow/logs/asap7/apurimac_l2/base
 }
 
 signoff_early() {
