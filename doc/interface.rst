@@ -306,6 +306,12 @@ Ordering
    only when there is room for the data inside the port, and stops taking AR
    and W beats while that room is full.
 
+Latency
+   With no other traffic, the first R beat of a read comes 9 cycles after
+   the AR handshake, two more than a core port's read. Note that this is
+   one cycle over the eight that the requirements allow a read that meets no
+   contention.
+
 Coherence
    A fabric write beat invalidates the line in every core that the directory
    lists and leaves the line with no sharer. B is sent once every beat of
