@@ -62,6 +62,10 @@ installs rumur from Debian for the protocol models.
 | `make test` | the checks of every landing (`tests/ci.sh`): reference model, four-state reset simulation, `signoff run --only lock,design,bench,mutants`, the flow through global placement, its messages, `signoff run --early`, and the floorplan and scan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages; each is redone only when the content of its inputs changes |
 | `make model` | the Murphi protocol models, outside CI |
+| `make views`, `make signoff` | hand-off views in build/views, and the full sign-off run with the project's own checks |
+
+The stages from `cts` on, `views` and `signoff` call the flow's stock steps
+and have not been run on this design yet, since placed timing is not closed.
 
 ## Own checks
 
