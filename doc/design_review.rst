@@ -151,3 +151,58 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
        was not adopted, because it would tune on a guess of later growth.
      - both counts in the run table after the first synthesis and after
        routing
+   * - R15
+     - Core 1 reads line X, and a store of core 0 to X reaches the bank's
+       lookup while core 1's last beats of X are still in the array or
+       correct stage or in a response buffer. An invalidation that overtakes
+       those beats leaves core 1 with the old line.
+     - serious
+     - None needed. The store records which response buffers are busy at
+       its lookup, and the pending table holds the invalidation for a core
+       until those of its buffers have sent their last beat. The macro port
+       reservation keeps the store out of lookup until six cycles after the
+       read's, so it meets beats 4 to 7 in flight. In ``+test=races`` the
+       invalidation came at least three cycles after the last beat, and the
+       interface now says that it comes in a later cycle.
+     - ``+test=races`` (stores from two cycles before to 14 after the read,
+       readers core 1 and core 4, idle and busy response path), the L1
+       model's check in every run
+   * - R16
+     - Core 0 reads line X and then stores to a word of X while its response
+       path carries lines of other banks. The store acknowledge can overtake
+       the read's beats, which hold the word from before the store.
+     - moderate
+     - None needed. The interface allows either order, and the core applies
+       its own store to the beats of a line it is reading. The design sends
+       the beats first, because an acknowledge waits for the beats of its
+       own port that were in the response buffers at its lookup, and the
+       response crossbar puts an acknowledge behind the bursts of its bank
+       that are already offered.
+     - ``+test=races`` (store delays of 1 to 12 cycles for core 0 and core 4,
+       the old beat and the L1 copy with the store checked)
+   * - R17
+     - A partial store to word A looked up in cycle t writes A in t + 2. A
+       full store to word B of another line in the same bank and half, or a
+       single-beat fabric read, reaches lookup in t + 2 and meets that write
+       at the macro port, so a write is lost or a read returns the wrong
+       word.
+     - serious
+     - None needed. The lookup stage reserves the macro port for the partial
+       store's write. The full store needs the port only two cycles after its
+       own lookup, so it goes in t + 2 and writes in t + 4, and the fabric
+       read waits one cycle.
+     - ``+test=partial`` (both collisions in every bank, all words read
+       back)
+   * - R18
+     - An APB transfer is open when ``rst_n`` is pulsed for four ``clk``
+       cycles, less than a ``pclk`` period. The transfer hangs, or ends
+       without ``apb_pslverr`` although it had no effect.
+     - moderate
+     - None needed. The ``clk`` side refuses a request that it sees in reset
+       or still high after it, so every transfer gets an answer. A transfer
+       served just before the reset can end without ``apb_pslverr``, which
+       the interface now states.
+     - ``+test=main_reset`` (pulses of four cycles and of one cycle across
+       the setup and access phases of reads and writes, the access phase
+       held to eight ``pclk`` cycles, then the next transfer and core
+       traffic)

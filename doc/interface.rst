@@ -237,11 +237,11 @@ Invalidation
    not check for it, and it may release a store early.
 
 Invalidation against a read response
-   For one bank and one core, an invalidation is never sent before the read
-   beats for that core that were in the bank's response buffers, or on their
-   way to them from an earlier lookup, when the store reached the bank's
-   lookup stage. So a core that sees beats
-   of line L and then an invalidation of L drops the data it has just read.
+   For one bank and one core, an invalidation comes in a later cycle than
+   every read beat for that core that was in the bank's response buffers, or
+   on its way to them from an earlier lookup, when the store reached the
+   bank's lookup stage. So a core that sees beats of line L and then an
+   invalidation of L drops the data it has just read.
    A read of the same core that reaches the lookup stage after the store
    waits until the store's invalidations are acknowledged, and returns the
    new data.
@@ -434,11 +434,14 @@ APB against a main reset
    transfer ends with ``apb_pslverr`` high, has no effect, and a read returns
    zero, so ``apb_pslverr`` is high exactly when a transfer had no effect.
    Thus a transfer that is open while the main reset is asserted ends with
-   ``apb_pslverr``, except when the reset is so short that it has ended
-   before the request crosses into the ``clk`` domain, in which case the
-   transfer is served normally. The main reset clears the registers, so it
-   also clears the effect of a write served just before it. During memory
-   initialization the registers are served normally, and STATUS.READY is 0.
+   ``apb_pslverr``, with two exceptions. If the reset has ended before the
+   request crosses into the ``clk`` domain, the transfer is served normally
+   after it. If the ``clk`` domain served the transfer just before the reset,
+   the APB side may see that answer first and end the transfer without
+   ``apb_pslverr``, and a read then returns its data. The main reset clears
+   the registers, so it also clears the effect of a write served just before
+   it, however that write ends. During memory initialization the registers
+   are served normally, and STATUS.READY is 0.
 
 Where requests meet
 -------------------
@@ -462,7 +465,8 @@ fabric being port 6).
      - Both are served in lookup order and both become sharers.
    * - A read racing a store of another core
      - If the read reaches lookup first it returns the old data, and the
-       store's invalidation reaches the reader after the read's last beat.
+       store's invalidation reaches the reader in a later cycle than the
+       read's last beat.
        If the store is first, the read waits until the store's invalidations
        are acknowledged and returns the new data. Arrival at the bank's
        queue decides which is first, as above.

@@ -97,6 +97,7 @@ package apurimac_l2_agents_pkg;
     longint        stores_done;
     longint        invalidations;
     int            last_invalidation_line;
+    longint        invalidated_at[int];
     longint        last_store_ack;
     longint        stalled_since;
     logic [63:0]   line_read_data[8];
@@ -126,6 +127,7 @@ package apurimac_l2_agents_pkg;
       stores_done = 0;
       invalidations = 0;
       last_invalidation_line = -1;
+      invalidated_at.delete();
       last_store_ack = -1;
       for (int b = 0; b < 8; b++)
         line_read_data[b] = '0;
@@ -315,6 +317,7 @@ package apurimac_l2_agents_pkg;
       l1_invalidate(index, line, ack.serial);
       invalidations++;
       last_invalidation_line = line;
+      invalidated_at[line] = cycle;
       if (ack_same_cycle) begin
         acknowledge_sent(ack);
       end else begin

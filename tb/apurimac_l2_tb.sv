@@ -302,6 +302,11 @@ module apurimac_l2_tb;
   bit     noise_acks = 0;
   int     init_gap = 0;
 
+  // A pulse shorter than the four cycles that a reset must last reaches the block only
+  // through its synchronizer, so the ports may stay open for a few cycles after it ends.
+  localparam int RESET_SYNC_CYCLES = 4;
+  bit     short_reset = 0;
+
   initial begin
     cycle = 0;
     finished = 0;
@@ -314,6 +319,7 @@ module apurimac_l2_tb;
     reset_edge_cycle = 0;
     noise_acks = 0;
     init_gap = 0;
+    short_reset = 0;
     clear_check_counters();
     reference_reset();
     for (int c = 0; c < CORES; c++) begin
@@ -422,7 +428,7 @@ module apurimac_l2_tb;
     end else if (!ports_open) begin
       if (any_valid)
         fail("a valid is high during memory initialization");
-      if (any_ready) begin
+      if (any_ready && !(short_reset && cycle - release_cycle <= RESET_SYNC_CYCLES)) begin
         init_gap = int'(cycle - release_cycle);
         if (init_gap < INIT_CYCLES)
           fail($sformatf("ports opened %0d cycles after the main reset, before initialization can have ended",
@@ -450,6 +456,7 @@ module apurimac_l2_tb;
       if (reset_cycles > 0) begin
         release_cycle = cycle;
         reset_edge_cycle = cycle;
+        short_reset = reset_cycles < 4;
       end
       reset_cycles = 0;
     end
@@ -1080,6 +1087,10 @@ module apurimac_l2_tb;
 
   // Partial stores
 
+  // A fabric AR reaches a bank's lookup this many cycles later than a core request taken in
+  // the same cycle
+  localparam int FABRIC_LOOKUP_LEAD = 1;
+
   task automatic expect_read(int c, int address, logic [31:0] expected, string what);
     agents[c].read(address);
     wait_idle(200, what);
@@ -1160,7 +1171,51 @@ module apurimac_l2_tb;
     end
   endtask
 
+  // A partial store to word A looked up in cycle t writes A in t + 2. In that cycle a full
+  // store to word B of another line in the same half, and in a second pass a single-beat fabric
+  // read of word C, reach the lookup of the same bank. No write may be lost and no read may
+  // return a wrong word. Handshakes go in so that the bank's lookup sees them in t and t + 2.
+  task automatic partial_write_meets(input int bank, input int line_in_bank, output longint latency);
+    int half = bank % 2;
+    int first = word(bank, line_in_bank, 2, half);
+    int second = word(bank, line_in_bank + 1, 5, half);
+    int third = word(bank, line_in_bank + 2, 3, 1 - half);
+    logic [31:0] first_value = 32'h1111_1111 + 32'(bank);
+    logic [31:0] third_value = 32'h3333_3333 + 32'(bank);
+    longint base;
+    axi_burst burst;
+    string what = $sformatf("partial store write meets a full store in bank %0d", bank);
+
+    agents[2].store(first, first_value, 4'hf);
+    agents[2].store(second, 32'h2222_2222, 4'hf);
+    agents[2].store(third, third_value, 4'hf);
+    wait_idle(100, {what, ": old values"});
+
+    base = cycle + 6;
+    agents[0].store(first, 32'h0000_a500, 4'b0010, base);
+    agents[1].store(second, 32'h5555_5555, 4'hf, base + 2);
+    wait_idle(100, what);
+    expect_handshakes(0, base, 1, base + 2, what);
+    expect_read(3, first, {first_value[31:16], 8'ha5, first_value[7:0]}, what);
+    expect_read(3, second, 32'h5555_5555, what);
+
+    what = $sformatf("partial store write meets a fabric read in bank %0d", bank);
+    base = cycle + 6;
+    agents[0].store(first, 32'h00c3_0000, 4'b0100, base);
+    burst = make_read(4'h7, 16'(third << 2), 0, 3, INCR);
+    burst.earliest = base + 2 - FABRIC_LOOKUP_LEAD;
+    fabric.read(burst);
+    wait_idle(100, what);
+    if (agents[0].last_handshake != base || burst.address_handshake != base + 2 - FABRIC_LOOKUP_LEAD)
+      fail($sformatf("bench: %s was not taken in the planned cycles", what));
+    latency = burst.first_data - burst.address_handshake;
+    expect_read(3, first, {first_value[31:24], 8'hc3, 8'ha5, first_value[7:0]}, what);
+    expect_read(3, third, third_value, what);
+  endtask
+
   task automatic test_partial();
+    longint latency;
+    string latencies = "";
     int target;
     int previous;
     longint own_before;
@@ -1202,6 +1257,12 @@ module apurimac_l2_tb;
 
     for (int bank = 0; bank < BANKS; bank++)
       partial_then_access(bank);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      partial_write_meets(bank, 50, latency);
+      latencies = {latencies, $sformatf(" %0d", latency)};
+    end
+    $display("partial store write against a full store and a fabric read: first R beat%s cycles after AR in banks 0 to 3",
+             latencies);
 
     // R4: line reads right behind a partial store in its bank
     target = word(0, 8, 3, 1);
@@ -1568,6 +1629,15 @@ module apurimac_l2_tb;
 
   // Main reset
 
+  // An APB transfer that meets a main reset must still end within the access phase that the
+  // interface gives for any transfer
+  localparam int APB_RESET_MOST_CYCLES = 8;
+
+  // Outcomes of an APB transfer that meets a main reset
+  localparam int REFUSED = 0;
+  localparam int SERVED_BEFORE = 1;
+  localparam int SERVED_AFTER = 2;
+
   // APB transfer that may meet a main reset
   task automatic apb_raw(input bit write, input logic [11:0] address, input logic [31:0] data,
                          output logic [31:0] read_data, output bit error);
@@ -1601,6 +1671,112 @@ module apurimac_l2_tb;
                        when, agents[c].first_handshake, open_cycle));
   endtask
 
+  // One APB transfer of INJECT with a main reset of length clk cycles that starts delay ns
+  // after psel rises. The pulse is applied only while psel is still high. INJECT holds a known
+  // value first, so the outcome shows whether the transfer was served before the reset, served
+  // after it, or refused. A reset that starts after the setup edge meets a request that is
+  // already on its way, and one of four cycles or more outlasts its crossing, so such a
+  // transfer can't be served after the reset.
+  task automatic apb_with_short_reset(input bit write, input real delay, input int length, output bit applied,
+                                      output int outcome, output int access);
+    logic [31:0] data;
+    bit error;
+    bit read_error;
+    bit served_after;
+    string kind = "read";
+    string when = $sformatf("with a %0d-cycle main reset %0.2f ns after psel rose", length, delay);
+
+    if (write)
+      kind = "write";
+    apb_write(INJECT, write ? 32'h0000_0303 : 32'h0000_0505);
+    applied = 0;
+    fork
+      apb_raw(write, INJECT, 32'h0000_0505, data, error);
+      begin
+        @(posedge apb_psel);
+        #(delay);
+        if (apb_psel) begin
+          applied = 1;
+          rst_n = 0;
+          #(length * period_ns);
+          rst_n = 1;
+        end
+      end
+    join
+    access = apb.access_cycles;
+    if (apb.access_cycles > APB_RESET_MOST_CYCLES)
+      fail($sformatf("APB %s %s took %0d pclk cycles in its access phase", kind, when, apb.access_cycles));
+
+    // The next transfer is served
+    if (write) begin
+      apb_raw(0, INJECT, 0, data, read_error);
+      if (read_error)
+        fail($sformatf("APB read of INJECT after a write %s ended with pslverr", when));
+    end
+    apb_expect(ID, ID_VALUE, {"ID in the transfer after one ", when});
+
+    if (error && data != 0)
+      fail($sformatf("APB %s of INJECT %s ended with pslverr, but INJECT reads %08x", kind, when, data));
+    if (!error && !(data == 0 || data == 32'h0505))
+      fail($sformatf("APB %s of INJECT %s ended without pslverr, and INJECT reads %08x", kind, when, data));
+    served_after = !error && (write ? data == 32'h0505 : data == 0);
+    outcome = error ? REFUSED : (served_after ? SERVED_AFTER : SERVED_BEFORE);
+    if (applied && served_after && length >= 4 && delay > 5.0)
+      fail($sformatf("APB %s of INJECT %s was served after the reset, though its request was raised before it",
+                     kind, when));
+  endtask
+
+  // Short main resets swept over open APB reads and writes, then core traffic once the ports
+  // have opened again. psel rises on a falling pclk edge and the request on the next rising
+  // one. The first pulses fall in the setup phase, between those two edges, and the rest start
+  // just after a rising edge, at four points that together span a clk period, and end before
+  // the next rising edge.
+  task automatic apb_short_reset_sweep(int length);
+    real setup_offsets [3] = '{0.05, 0.3, 0.55};
+    real access_offsets [4] = '{0.25, 0.65, 1.05, 1.45};
+    real delays [$];
+    bit applied;
+    int outcome;
+    int pulses = 0;
+    int outcomes [3] = '{0, 0, 0};
+    int missed;
+    int access;
+    int longest = 0;
+
+    foreach (setup_offsets[k])
+      delays.push_back(setup_offsets[k]);
+    for (int period = 0; period < 12; period++)
+      foreach (access_offsets[k])
+        delays.push_back(5.0 + period * 10.0 + access_offsets[k]);
+
+    noise_acks = 1;
+    foreach (delays[i]) begin
+      missed = 0;
+      for (int write = 0; write < 2; write++) begin
+        apb_with_short_reset(write, delays[i], length, applied, outcome, access);
+        if (applied) begin
+          pulses++;
+          outcomes[outcome]++;
+          if (access > longest)
+            longest = access;
+        end else begin
+          missed++;
+        end
+      end
+      if (missed == 2)
+        break;
+    end
+    $display("APB against a %0d-cycle main reset: %0d transfers with a pulse inside, %0d refused, %0d served before the reset, %0d after it, longest access phase %0d pclk cycles",
+             length, pulses, outcomes[REFUSED], outcomes[SERVED_BEFORE], outcomes[SERVED_AFTER], longest);
+    if (outcomes[REFUSED] == 0 || outcomes[SERVED_BEFORE] == 0 || outcomes[SERVED_AFTER] == 0)
+      fail($sformatf("bench: the %0d-cycle main reset sweep did not reach every outcome", length));
+
+    push_first_accesses(200 + length);
+    wait_open();
+    noise_acks = 0;
+    check_first_accesses($sformatf("after %0d-cycle main resets", length));
+  endtask
+
   task automatic test_main_reset();
     logic [31:0] data;
     bit error;
@@ -1610,7 +1786,7 @@ module apurimac_l2_tb;
 
     power_on();
     set_acks(0, 3);
-    cycle_limit = 25000;
+    cycle_limit = 40000;
 
     // Lines shared before the reset, then open transfers of every kind
     for (int c = 0; c < CORES; c++)
@@ -1676,6 +1852,10 @@ module apurimac_l2_tb;
     if (!error)
       fail("APB write of INJECT inside a main reset ended without pslverr");
     release_main_reset();
+
+    // Resets of four cycles and of one inside open transfers
+    apb_short_reset_sweep(4);
+    apb_short_reset_sweep(1);
 
     // Short and long main resets at each phase of a read and a write. Once the APB
     // side can have seen a long reset (three pclk edges), an open transfer must end
@@ -2196,6 +2376,147 @@ module apurimac_l2_tb;
                      agents[core].stores_done - stores_before, agents[core].reads_done - reads_before));
   endtask
 
+  // A store of another core reaches the bank's lookup while the beats of a line read of the
+  // same line are still in the macro, the array and correct stages or the response buffers.
+  // Its invalidation must reach the reader in a later cycle than the read's last beat. With
+  // busy_path the reader's path first carries a line of another bank, so the beats wait in
+  // the response buffer. Returns the gap from the last beat to the invalidation, or -1 when
+  // the store went first.
+  task automatic invalidation_behind_read(input int reader, input int writer, input int offset, input bit busy_path,
+                                          input int bank, input int line_in_bank, output longint gap);
+    int target = word(bank, line_in_bank, $urandom_range(7), $urandom_range(1));
+    int line = target >> 4;
+    longint base;
+    longint store_seq;
+    longint seen;
+    longint count_before;
+    bit read_first = offset > 0 || (offset == 0 && reader < writer);
+    string what = $sformatf("invalidation behind core %0d's read (store %0d cycles after it)", reader, offset);
+
+    if (busy_path)
+      what = {what, " with a busy response path"};
+    gap = -1;
+    agents[reader].read(target ^ 2);
+    wait_idle(100, {what, ": first read"});
+    count_before = agents[reader].invalidations;
+
+    base = cycle + 8;
+    if (busy_path)
+      agents[reader].read(word((bank + 1) % 4, line_in_bank, 0), base - 1);
+    agents[reader].read(target, base);
+    agents[writer].store(target, $urandom(), 4'hf, base + offset);
+    wait_idle(300, what);
+    expect_handshakes(reader, base, writer, base + offset, what);
+    if (agents[reader].invalidations != count_before + 1 || !agents[reader].invalidated_at.exists(line) ||
+        agents[reader].invalidated_at[line] <= base - 8)
+      fail($sformatf("%s: core %0d got %0d invalidations of line %03x, expected one", what, reader,
+                     agents[reader].invalidations - count_before, line));
+
+    store_seq = history[target][$].seq;
+    seen = copy_version[reader][line][target & 15];
+    if (read_first) begin
+      gap = agents[reader].invalidated_at[line] - agents[reader].read_ended[target];
+      if (gap <= 0)
+        fail($sformatf("%s: invalidation of line %03x in cycle %0d, the read's last beat in cycle %0d", what, line,
+                       agents[reader].invalidated_at[line], agents[reader].read_ended[target]));
+      if (seen >= store_seq)
+        fail($sformatf("%s: the read that went first returned the store's data", what));
+    end else begin
+      if (agents[reader].invalidated_at[line] >= agents[reader].read_started[target])
+        fail($sformatf("%s: the store went first, but its invalidation came in cycle %0d, after the read's first beat",
+                       what, agents[reader].invalidated_at[line]));
+      if (seen < store_seq)
+        fail($sformatf("%s: the read behind the store returned old data", what));
+    end
+  endtask
+
+  // Stores of core 0 land at every point of the burst of a north and a south reader, with the
+  // reader's response path idle and busy
+  task automatic invalidation_sweep();
+    int     readers [2] = '{1, 4};
+    longint gap;
+    longint closest;
+    int     behind;
+
+    foreach (readers[r]) begin
+      closest = -1;
+      behind = 0;
+      for (int offset = -2; offset <= 14; offset++) begin
+        for (int busy_path = 0; busy_path < 2; busy_path++) begin
+          if (busy_path && (offset < 2 || offset % 3 != 2))
+            continue;
+          invalidation_behind_read(readers[r], 0, offset, busy_path, (offset + 4 + busy_path) % 4,
+                                   busy_path ? 20 + offset + 16 * r : 60 + offset + 20 * r, gap);
+          if (gap < 0)
+            continue;
+          behind++;
+          if (closest < 0 || gap < closest)
+            closest = gap;
+        end
+      end
+      $display("invalidation behind a line read: core %0d, %0d stores behind its read, closest %0d cycles after the last beat",
+               readers[r], behind, closest);
+    end
+  endtask
+
+  // Core c reads line X behind two lines of other banks, so X's beats wait in their response
+  // buffer, then stores to a word of X. The core is the line's only sharer, so the store needs
+  // no invalidation and is written long before the beats can leave. The read looked up first,
+  // so its beat of that word is the old one, and the core's copy must hold the store once it
+  // applies its own store to the beats, whichever comes first, the acknowledge or the beats.
+  task automatic own_store_into_read(input int core, input int bank, input int line_in_bank, input int gap,
+                                     inout int acks_first, inout int beats_first);
+    int target = word(bank, line_in_bank, 0, 0);
+    int stored = word(bank, line_in_bank, (gap + 3) % 8, gap % 2);
+    int line = target >> 4;
+    logic [31:0] old_value = 32'h0100_0000 | 32'(line_in_bank << 8) | 32'(gap);
+    logic [31:0] new_value = ~old_value;
+    longint base;
+    logic [31:0] beat_value;
+    int size;
+    string what = $sformatf("own store of core %0d into its read of line %03x, %0d cycles behind", core, line, gap);
+
+    agents[core].store(stored, old_value, 4'hf);
+    wait_idle(100, {what, ": old value"});
+
+    base = cycle + 8;
+    agents[core].read(word((bank + 1) % 4, line_in_bank, 0), base);
+    agents[core].read(word((bank + 2) % 4, line_in_bank, 0), base + 1);
+    agents[core].read(target, base + 2);
+    agents[core].store(stored, new_value, 4'hf, base + 2 + gap);
+    wait_idle(300, what);
+    size = agents[core].handshakes.size();
+    if (size < 4 || agents[core].handshakes[size - 4] != base || agents[core].handshakes[size - 3] != base + 1 ||
+        agents[core].handshakes[size - 2] != base + 2 || agents[core].handshakes[size - 1] != base + 2 + gap)
+      fail($sformatf("bench: %s: the reads and the store were not taken in the planned cycles", what));
+
+    if (agents[core].last_store_ack < agents[core].read_ended[target])
+      acks_first++;
+    else
+      beats_first++;
+    beat_value = agents[core].line_read_data[(stored >> 1) & 7][(stored & 1) * 32 +: 32];
+    if (beat_value != old_value)
+      fail($sformatf("%s: the read's beat carries %08x, not the old word %08x", what, beat_value, old_value));
+    if (copy_version[core][line][stored & 15] != history[stored][$].seq)
+      fail($sformatf("%s: the core's copy does not hold its own store", what));
+    expect_read((core + 2) % CORES, stored, new_value, what);
+  endtask
+
+  task automatic own_store_sweep();
+    int cores [2] = '{0, 4};
+    int acks_first;
+    int beats_first;
+
+    foreach (cores[i]) begin
+      acks_first = 0;
+      beats_first = 0;
+      for (int gap = 1; gap <= 12; gap++)
+        own_store_into_read(cores[i], gap % 4, 120 + gap + 14 * i, gap, acks_first, beats_first);
+      $display("own store into a line being read: core %0d, %0d acknowledges before the read's last beat, %0d after",
+               cores[i], acks_first, beats_first);
+    end
+  endtask
+
   task automatic test_races();
     int target;
     longint base;
@@ -2219,6 +2540,8 @@ module apurimac_l2_tb;
     race_window_read();
     race_window_store();
     race_oldest_first();
+    invalidation_sweep();
+    own_store_sweep();
 
     for (int c = 0; c < CORES; c++) begin
       acknowledge_pileup(c, c % BANKS, 150 + c * 16);
