@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only faults they could
-show with a failing case. Each finding below was fixed in the plan unless the
-table gives a reason, and each is covered by a test, model or flow check, or will be where the table
-says that the check has not run yet.
-Later changes to the architecture get the same review.
+Each row below is a case worked through the plan, or later through the
+design, that shows a fault with a concrete failing sequence or a recomputed
+budget. R1 to R14 were found in the plan before any design work, R15 to R18
+in a second reading of it, and R19 in the placed design of run 3. Each fault
+was fixed in the plan or the design unless the table gives a reason, and each
+is covered by a test, model or flow check, or will be where the table says
+that the check has not run yet. Later changes to the architecture get a row
+of their own in the same way.
 
 The bench runs are named by their ``+test`` argument. The message model and
 the pipeline model are the Murphi models described in doc/protocol.rst.
@@ -206,3 +207,27 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
        the setup and access phases of reads and writes, the access phase
        held to eight ``pclk`` cycles, then the next transfer and core
        traffic)
+   * - R19
+     - Both crossbar choices read state from the far side of the core in the
+       cycle in which they act on it. The request crossbar's oldest-first
+       choice reads the head registers of ports on both edges and grants back
+       to them, and each core's response choice reads the buffers of all four
+       banks and pops them. Run 3 placed these paths at -2251 ps, and a long
+       wire costs 120 to 240 ps per 100 um after repair, not 60.
+     - serious
+     - Each port sends to a three-entry queue of its own in the request
+       crossbar on credit, and the crossbar sits in the middle of the north
+       strip, so the choice reads only registers beside it. The response
+       choice sits in the middle of the south strip and registers each pick
+       before it crosses to the port, which spends the one spare cycle: an
+       uncontended read now shows its first beat in cycle 8. Invalidations
+       are chosen in the north strip and sent on credit. The fabric beat
+       crosses a stage register too, and the fabric port wins the cycle back
+       twice (an AR that finds the port idle starts its burst at once, and a
+       beat that is next for R skips its slot), so a fabric read also takes
+       8 cycles. The lookup stage claims response buffers beside itself and
+       the buffers take the claim a cycle later, and every unit has a reset
+       register of its own.
+     - ``+test=latency`` (FIGURE 8 for the cores, 8 for the fabric),
+       ``+test=pending_full`` (the port's nine requests for a stalled bank),
+       the placed timing of run 4

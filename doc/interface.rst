@@ -204,9 +204,10 @@ Word store
 
 Latency
    Cycle 0 is the request handshake. With no other traffic, the first beat of
-   a line read is on the port in cycle 7, and an access never takes more than
-   8 cycles to its first beat when nothing else competes for its bank or its
-   response path.
+   a line read is on the port in cycle 8, and a read never takes more than 8
+   cycles to its first beat when nothing else competes for its bank or its
+   response path. A store that invalidates nobody is acknowledged in cycle
+   11.
 
 Ordering
    Requests of one core to one bank reach the bank's lookup stage in the
@@ -307,10 +308,10 @@ Ordering
    and W beats while that room is full.
 
 Latency
-   With no other traffic, the first R beat of a read comes 9 cycles after
-   the AR handshake, two more than a core port's read. Note that this is
-   one cycle over the eight that the requirements allow a read that meets no
-   contention.
+   With no other traffic, the first R beat of a read comes 8 cycles after
+   the AR handshake, as a core port's read does. An AR that finds the port
+   idle starts its burst in the cycle after the handshake, and a beat that
+   is next in line for R goes to R without waiting in its slot.
 
 Coherence
    A fabric write beat invalidates the line in every core that the directory
@@ -491,9 +492,10 @@ fabric being port 6).
        entry is free. The table has ``PENDING_ENTRIES`` entries per bank.
        Stores that send no invalidation need no entry.
    * - Full bank queue
-     - The crossbar stops granting that bank. The port's ``req_ready`` falls
-       once its own two-entry buffer is full. Requests to other banks from
-       other ports go on.
+     - The crossbar stops granting that bank. Behind the bank's four-entry
+       queue, each port holds up to three requests in its crossbar queue and
+       two in its own buffer, and ``req_ready`` falls once these are full.
+       Requests to other banks from other ports go on.
    * - ``inv_ready`` held low
      - Invalidations to that core wait. Stores that invalidate it are not
        acknowledged, and accesses to those lines wait. Other lines and other

@@ -134,7 +134,7 @@ line.
 The model moves requests through the pipeline of the implementation plan. A
 request handshaken in cycle 0 reaches the request crossbar in cycle 2 and the
 lookup stage in cycle 3, and the first beat of an uncontended read is on the
-port in cycle 7. Each core keeps four requests outstanding, at word addresses
+port in cycle 8. Each core keeps four requests outstanding, at word addresses
 drawn uniformly over the 64 KB, and a quarter of its requests are stores
 (``--stores 0.25``), one in four of them partial. The crossbar is oldest-first
 per bank with ties to the lower port, into a four-entry bank queue, behind a
@@ -178,16 +178,16 @@ measurements of the RTL, which the testbench's workload run gives.
      - 76%
      - no free response buffer
    * - ``python3 model/apurimac_l2.py workload --buffers 2 --cycles 100000 --seed 1``
-     - 3380
+     - 3364
      - 85%
      - empty bank queue
    * - ``python3 model/apurimac_l2.py workload --buffers 2 --cycles 100000 --seed 1 --stores 0.5``
-     - 3163
+     - 3158
      - 81%
      - empty bank queue
 
-Seeds 2 to 4 with the same commands gave 2977 to 2999 for one buffer and 3341
-to 3385 for two. So one buffer per bank sits at the limit of 3000 with no
+Seeds 2 to 4 with the same commands gave 2958 to 2999 for one buffer and 3337
+to 3381 for two. So one buffer per bank sits at the limit of 3000 with no
 margin, as R3 in doc/design_review.rst found, and two buffers give
 11 to 13% above it. With two buffers, the loss that remains is mostly banks
 whose queue is empty, because all four of a core's requests are waiting

@@ -87,7 +87,7 @@ is given too.
      -
    * - Uncontended read latency
      - first beat at most 8 cycles after the request handshake
-     - 7 cycles
+     - 8 cycles
    * - Size
      - about 50,000 instances (see Size)
      -
@@ -169,11 +169,12 @@ Cycle 0 is the request handshake at a core port.
      - Work
    * - 1
      - port
-     - skid buffer register, bank decode, request to the crossbar
+     - skid buffer register, bank decode, request sent on credit to the
+       port's queue in the crossbar
    * - 2
      - crossbar
-     - oldest-first choice per bank, write into the bank queue (bypassed
-       when the queue is empty)
+     - oldest-first choice per bank among the queue fronts, write into the
+       bank queue (bypassed when the queue is empty)
    * - 3
      - lookup
      - directory read and rewrite, pending-table match and allocate, macro
@@ -186,14 +187,32 @@ Cycle 0 is the request handshake at a core port.
      - ECC correction of both halves, beat into a response buffer
    * - 6
      - response
-     - per-core choice among the banks, registered port output
+     - per-core choice among the banks beside the response buffers, stage
+       register
    * - 7
+     - crossing
+     - stage register to the port's response register
+   * - 8
      - port
      - ``rsp_valid`` with the first beat
 
-An uncontended read therefore shows its first beat in cycle 7 and its last in
-cycle 14, one cycle inside the limit of 8. One further stage may be added where
-the floorplan needs it, and no more.
+An uncontended read therefore shows its first beat in cycle 8 and its last in
+cycle 15, at the limit of 8. The crossing stage in cycle 7 is the one further
+stage that the floorplan was allowed to take (see Wires), and no more can be
+added.
+
+Both crossbars keep their choices beside the units they serve. Each port sends
+its requests to a three-entry queue of its own in the request crossbar, which
+sits in the middle of the north strip beside the bank queues. The port may send
+while it holds a credit, and the crossbar returns a credit as a registered
+pulse when a request leaves the queue for a bank. Three credits cover the
+three cycles from a send to the returned credit, so a port can send in every
+cycle. The request thus crosses the core from the port's register straight
+into the queue, and the choice reads only registers beside it. The response
+crossbar sits in the middle of the south strip, beside the response buffers,
+and registers each core's pick before the pick crosses to the port.
+Invalidations are chosen in the north strip beside the pending tables and sent
+to the port's two-entry buffer on credit in the same way.
 
 The bank queue holds the line index pre-decoded into two 16-bit one-hot
 groups. The directory read is then an AND-OR tree, and each line's write

@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PHYSICAL_DIR)regions.tcl
 export PRE_RESIZE_TCL = $(PHYSICAL_DIR)release_regions.tcl
+export POST_RESIZE_TCL = $(PHYSICAL_DIR)place_repair.tcl
 # Regions are filled to 60%, so the target density sits just above that
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -6,9 +6,23 @@ set units {
                   u_bank%b[./]pending[./]* u_bank%b[./]acknowledge[./]*}
   bank%b_channel {u_bank%b[./]array[./]*}
   bank%b_south   {u_bank%b[./]gen_response*}
-  core_port%c    {u_core%c_port[./]*}
-  west           {u_fabric_port[./]* u_control[./]* u_sync_*}
+  core_port%c    {u_core%c_port[./]* u_request_crossbar[./]g_credit\[%c\]*}
+  west           {u_fabric_port[./]* u_control[./]* u_sync_* u_request_crossbar[./]g_credit\[6\]*}
+  xbar_north     {u_request_crossbar[./]g_queue* u_request_crossbar[./]front* u_request_crossbar[./]older*
+                  u_request_crossbar[./]freed* u_response_crossbar[./]inv_front* u_response_crossbar[./]g_inv_core*
+                  u_response_crossbar[./]inv_push* u_response_crossbar[./]ack_full*}
+  xbar_south     {u_response_crossbar[./]beat_front*
+                  u_response_crossbar[./]g_core* u_response_crossbar[./]u_fabric*
+                  u_response_crossbar[./]response_* u_response_crossbar[./]fabric_beat_*}
 }
+
+# The crossbars sit in a box at the middle of each strip, from the middle of bank 0 to the middle
+# of bank 3, so that no bank is far from the choice that serves it. They are packed a little
+# tighter than the rest, because the strips are short of room. Their stage registers sit with
+# the choice, so that the wire to the port starts at a register, and the acknowledge registers
+# join no unit. A port's credit count sits with the port, because the port
+# acts on it in the cycle it sends.
+set crossbar_fill 0.65
 
 # Members fill this share of their region, which leaves room to grow by repair and the
 # clock tree once the regions are dropped after global placement.
@@ -78,6 +92,74 @@ foreach inst [$block getInsts] {
     if { !$sequential } {
       dict set free_logic $inst 1
     }
+  }
+}
+
+# Logic in front of a unit's registers
+# A gate whose every load belongs to one unit joins that unit, round by round back from the
+# registers, so that the multiplexers and decoders in front of a register sit beside it and a
+# long wire ends at a register's input logic rather than in the middle of it. A gate whose
+# inputs all come from one other unit stays with them, such as a read multiplexer beside the
+# storage that it selects from, because moving it would stretch every one of its inputs.
+for { set round 0 } { $round < 8 } { incr round } {
+  set joined [dict create]
+  dict for {inst unused} $free_logic {
+    set label ""
+    set complete 1
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+        if { $net ne "NULL" } {
+          foreach driver [$net getITerms] {
+            if { [$driver isOutputSignal] } {
+              set source [$driver getInst]
+              lappend sources [expr { [dict exists $unit_of $source] ? [dict get $unit_of $source] : "" }]
+            }
+          }
+        }
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+        set complete 0
+        break
+      }
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set other [$load getInst]
+        if { ![dict exists $unit_of $other] } {
+          set complete 0
+          break
+        }
+        set unit [dict get $unit_of $other]
+        if { $label eq "" } {
+          set label $unit
+        } elseif { $label ne $unit } {
+          set complete 0
+          break
+        }
+      }
+      if { !$complete } {
+        break
+      }
+    }
+    set sources [lsort -unique $sources]
+    if { [llength $sources] == 1 && [lindex $sources 0] ne "" && [lindex $sources 0] ne $label } {
+      set complete 0
+    }
+    if { $complete && $label ne "" } {
+      dict set joined $inst $label
+    }
+  }
+  if { [dict size $joined] == 0 } {
+    break
+  }
+  dict for {inst label} $joined {
+    dict set unit_of $inst $label
+    dict unset free_logic $inst
   }
 }
 
@@ -200,13 +282,36 @@ foreach core_index {0 1 2 3 4 5} {
   make_region $unit [dict get $members $unit] $area [list $x1 $y1 [expr { $x1 + $third }] $y2]
 }
 
+# Crossbars
+# Each is a box at the middle of its strip, just inside the port regions, with a gap on
+# either side for the logic that joins no unit.
+set gap [um 2.16]
+set x1 [expr { ([[dict get $banks 0 lo] xMax] + [[dict get $banks 0 hi] xMin]) / 2 }]
+set x2 [expr { ([[dict get $banks 3 lo] xMax] + [[dict get $banks 3 hi] xMin]) / 2 }]
+set crossbar_depth [dict create]
+foreach strip {north south} {
+  set unit xbar_$strip
+  set area [dict get $unit_area $unit]
+  set depth [expr { max(round($area / $crossbar_fill / ($x2 - $x1)), [um 2.16]) }]
+  dict set crossbar_depth $strip $depth
+  if { $strip == "north" } {
+    set y2 [expr { [$core yMax] - $margin - [dict get $port_depth north] - $gap }]
+    set y1 [expr { $y2 - $depth }]
+  } else {
+    set y1 [expr { [$core yMin] + $margin + [dict get $port_depth south] + $gap }]
+    set y2 [expr { $y1 + $depth }]
+  }
+  make_region $unit [dict get $members $unit] $area [list $x1 $y1 $x2 $y2]
+}
+
 # Banks
 # Queue, lookup, directory and pending table sit at the north mouth of the channel, the
 # read path in the channel and the response buffers at its south mouth. A gap is left
-# between them and the port regions for the logic that joins no unit.
-set gap [um 4.32]
-set north_room [expr { [$core yMax] - $north_bottom - $margin - [dict get $port_depth north] - $gap }]
-set south_room [expr { $south_top - [$core yMin] - $margin - [dict get $port_depth south] - $gap }]
+# between them and the crossbar boxes for the logic that joins no unit.
+set north_room [expr { [$core yMax] - $north_bottom - $margin - [dict get $port_depth north] -
+                       [dict get $crossbar_depth north] - 2 * $gap }]
+set south_room [expr { $south_top - [$core yMin] - $margin - [dict get $port_depth south] -
+                       [dict get $crossbar_depth south] - 2 * $gap }]
 # Neighbouring regions touch, because the placer leaves free cells in a sliver between
 # them that is too narrow to legalize.
 set x2 $west_edge

@@ -17,7 +17,7 @@ PENDING_ENTRIES = 8
 # pipeline distances in cycles
 TO_CROSSBAR = 2
 TO_DRAIN = 3
-TO_PORT = 1
+TO_PORT = 2
 
 # invalidation round trip, from lookup to the acknowledge in the bank
 INVALIDATION_DELAY = 2

@@ -174,15 +174,16 @@ module apurimac_l2
   output logic        apb_pslverr
 );
 
+  localparam int RESET_COPIES = 16;
+
   logic rst;
   logic prst;
-  logic ports_open;
+  logic [PORTS:0] ports_open;
   logic [BANKS-1:0] init_done;
 
   logic [PORTS-1:0]            head_valid;
   logic [PORTS-1:0][BANKS-1:0] head_bank;
   bank_req_t [PORTS-1:0]       head;
-  logic [PORTS-1:0]            head_load;
   logic [PORTS-1:0]            head_grant;
   logic [BANKS-1:0]            bank_valid;
   logic [BANKS-1:0]            bank_ready;
@@ -210,7 +211,7 @@ module apurimac_l2
   logic [CORES-1:0]       inv_push;
   logic [CORES-1:0][9:0]  inv_push_addr;
   logic [CORES-1:0][5:0]  inv_push_id;
-  logic [CORES-1:0]       inv_room;
+  logic [CORES-1:0]       inv_free;
   logic [CORES-1:0]       core_ack_valid;
   logic [CORES-1:0][5:0]  core_ack_id;
 
@@ -241,10 +242,25 @@ module apurimac_l2
     .reset       (prst)
   );
 
+  // Reset copies, one register for each unit and one for the port gate. Each is kept apart in
+  // synthesis so that it can sit beside its unit, and all of them leave reset in the same cycle.
+  logic [RESET_COPIES-1:0] unit_rst;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_rst[k] <= rst;
+    end
+  end
+
   // We keep every ready low and ignore acknowledges from the main reset until
-  // all four banks have written their memory.
-  always_ff @(posedge clk) begin
-    ports_open <= ~rst & (&init_done);
+  // all four banks have written their memory. Each port and the control unit get
+  // a copy of their own, kept apart like the reset copies.
+  for (genvar k = 0; k <= PORTS; k++) begin : g_open
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ports_open[k] <= ~unit_rst[RESET_COPIES-1] & (&init_done);
+    end
   end
 
   assign scan_out = 9'd0;
@@ -255,8 +271,8 @@ module apurimac_l2
     .PORT (0)
   ) u_core0_port (
     .clk            (clk),
-    .rst            (rst),
-    .ports_open     (ports_open),
+    .rst            (unit_rst[0]),
+    .ports_open     (ports_open[0]),
     .req_valid      (core0_req_valid),
     .req_ready      (core0_req_ready),
     .req_write      (core0_req_write),
@@ -279,7 +295,6 @@ module apurimac_l2
     .head_valid     (head_valid[0]),
     .head_bank      (head_bank[0]),
     .head           (head[0]),
-    .head_load      (head_load[0]),
     .head_grant     (head_grant[0]),
     .response_valid (response_valid[0]),
     .response_data  (response_data[0]),
@@ -290,7 +305,7 @@ module apurimac_l2
     .inv_push       (inv_push[0]),
     .inv_push_addr  (inv_push_addr[0]),
     .inv_push_id    (inv_push_id[0]),
-    .inv_room       (inv_room[0]),
+    .inv_free       (inv_free[0]),
     .ack_out_valid  (core_ack_valid[0]),
     .ack_out_id     (core_ack_id[0])
   );
@@ -298,8 +313,8 @@ module apurimac_l2
     .PORT (1)
   ) u_core1_port (
     .clk            (clk),
-    .rst            (rst),
-    .ports_open     (ports_open),
+    .rst            (unit_rst[1]),
+    .ports_open     (ports_open[1]),
     .req_valid      (core1_req_valid),
     .req_ready      (core1_req_ready),
     .req_write      (core1_req_write),
@@ -322,7 +337,6 @@ module apurimac_l2
     .head_valid     (head_valid[1]),
     .head_bank      (head_bank[1]),
     .head           (head[1]),
-    .head_load      (head_load[1]),
     .head_grant     (head_grant[1]),
     .response_valid (response_valid[1]),
     .response_data  (response_data[1]),
@@ -333,7 +347,7 @@ module apurimac_l2
     .inv_push       (inv_push[1]),
     .inv_push_addr  (inv_push_addr[1]),
     .inv_push_id    (inv_push_id[1]),
-    .inv_room       (inv_room[1]),
+    .inv_free       (inv_free[1]),
     .ack_out_valid  (core_ack_valid[1]),
     .ack_out_id     (core_ack_id[1])
   );
@@ -341,8 +355,8 @@ module apurimac_l2
     .PORT (2)
   ) u_core2_port (
     .clk            (clk),
-    .rst            (rst),
-    .ports_open     (ports_open),
+    .rst            (unit_rst[2]),
+    .ports_open     (ports_open[2]),
     .req_valid      (core2_req_valid),
     .req_ready      (core2_req_ready),
     .req_write      (core2_req_write),
@@ -365,7 +379,6 @@ module apurimac_l2
     .head_valid     (head_valid[2]),
     .head_bank      (head_bank[2]),
     .head           (head[2]),
-    .head_load      (head_load[2]),
     .head_grant     (head_grant[2]),
     .response_valid (response_valid[2]),
     .response_data  (response_data[2]),
@@ -376,7 +389,7 @@ module apurimac_l2
     .inv_push       (inv_push[2]),
     .inv_push_addr  (inv_push_addr[2]),
     .inv_push_id    (inv_push_id[2]),
-    .inv_room       (inv_room[2]),
+    .inv_free       (inv_free[2]),
     .ack_out_valid  (core_ack_valid[2]),
     .ack_out_id     (core_ack_id[2])
   );
@@ -384,8 +397,8 @@ module apurimac_l2
     .PORT (3)
   ) u_core3_port (
     .clk            (clk),
-    .rst            (rst),
-    .ports_open     (ports_open),
+    .rst            (unit_rst[3]),
+    .ports_open     (ports_open[3]),
     .req_valid      (core3_req_valid),
     .req_ready      (core3_req_ready),
     .req_write      (core3_req_write),
@@ -408,7 +421,6 @@ module apurimac_l2
     .head_valid     (head_valid[3]),
     .head_bank      (head_bank[3]),
     .head           (head[3]),
-    .head_load      (head_load[3]),
     .head_grant     (head_grant[3]),
     .response_valid (response_valid[3]),
     .response_data  (response_data[3]),
@@ -419,7 +431,7 @@ module apurimac_l2
     .inv_push       (inv_push[3]),
     .inv_push_addr  (inv_push_addr[3]),
     .inv_push_id    (inv_push_id[3]),
-    .inv_room       (inv_room[3]),
+    .inv_free       (inv_free[3]),
     .ack_out_valid  (core_ack_valid[3]),
     .ack_out_id     (core_ack_id[3])
   );
@@ -427,8 +439,8 @@ module apurimac_l2
     .PORT (4)
   ) u_core4_port (
     .clk            (clk),
-    .rst            (rst),
-    .ports_open     (ports_open),
+    .rst            (unit_rst[4]),
+    .ports_open     (ports_open[4]),
     .req_valid      (core4_req_valid),
     .req_ready      (core4_req_ready),
     .req_write      (core4_req_write),
@@ -451,7 +463,6 @@ module apurimac_l2
     .head_valid     (head_valid[4]),
     .head_bank      (head_bank[4]),
     .head           (head[4]),
-    .head_load      (head_load[4]),
     .head_grant     (head_grant[4]),
     .response_valid (response_valid[4]),
     .response_data  (response_data[4]),
@@ -462,7 +473,7 @@ module apurimac_l2
     .inv_push       (inv_push[4]),
     .inv_push_addr  (inv_push_addr[4]),
     .inv_push_id    (inv_push_id[4]),
-    .inv_room       (inv_room[4]),
+    .inv_free       (inv_free[4]),
     .ack_out_valid  (core_ack_valid[4]),
     .ack_out_id     (core_ack_id[4])
   );
@@ -470,8 +481,8 @@ module apurimac_l2
     .PORT (5)
   ) u_core5_port (
     .clk            (clk),
-    .rst            (rst),
-    .ports_open     (ports_open),
+    .rst            (unit_rst[5]),
+    .ports_open     (ports_open[5]),
     .req_valid      (core5_req_valid),
     .req_ready      (core5_req_ready),
     .req_write      (core5_req_write),
@@ -494,7 +505,6 @@ module apurimac_l2
     .head_valid     (head_valid[5]),
     .head_bank      (head_bank[5]),
     .head           (head[5]),
-    .head_load      (head_load[5]),
     .head_grant     (head_grant[5]),
     .response_valid (response_valid[5]),
     .response_data  (response_data[5]),
@@ -505,7 +515,7 @@ module apurimac_l2
     .inv_push       (inv_push[5]),
     .inv_push_addr  (inv_push_addr[5]),
     .inv_push_id    (inv_push_id[5]),
-    .inv_room       (inv_room[5]),
+    .inv_free       (inv_free[5]),
     .ack_out_valid  (core_ack_valid[5]),
     .ack_out_id     (core_ack_id[5])
   );
@@ -513,8 +523,8 @@ module apurimac_l2
   // Fabric port
   l2_fabric_port u_fabric_port (
     .clk         (clk),
-    .rst         (rst),
-    .ports_open  (ports_open),
+    .rst         (unit_rst[6]),
+    .ports_open  (ports_open[6]),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awid    (axi_awid),
@@ -547,7 +557,6 @@ module apurimac_l2
     .head_valid  (head_valid[FABRIC]),
     .head_bank   (head_bank[FABRIC]),
     .head        (head[FABRIC]),
-    .head_load   (head_load[FABRIC]),
     .head_grant  (head_grant[FABRIC]),
     .beat_valid  (fabric_beat_valid),
     .beat_tag    (fabric_beat_tag),
@@ -561,11 +570,10 @@ module apurimac_l2
   // Crossbars
   l2_request_crossbar u_request_crossbar (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (unit_rst[7]),
     .head_valid (head_valid),
     .head_bank  (head_bank),
     .head       (head),
-    .head_load  (head_load),
     .head_grant (head_grant),
     .bank_valid (bank_valid),
     .bank_req   (bank_req),
@@ -574,7 +582,8 @@ module apurimac_l2
 
   l2_response_crossbar u_response_crossbar (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_rst[8]),
+    .rst_north         (unit_rst[14]),
     .beat_valid        (beat_valid),
     .beat              (beat),
     .beat_ready        (beat_ready),
@@ -596,7 +605,7 @@ module apurimac_l2
     .inv_push          (inv_push),
     .inv_push_addr     (inv_push_addr),
     .inv_push_id       (inv_push_id),
-    .inv_room          (inv_room),
+    .inv_free          (inv_free),
     .core_ack_valid    (core_ack_valid),
     .core_ack_id       (core_ack_id),
     .fabric_beat_valid (fabric_beat_valid),
@@ -615,7 +624,7 @@ module apurimac_l2
     .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_bank0 (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (unit_rst[9]),
     .scan_en       (scan_en),
     .init_done     (init_done[0]),
     .req_valid     (bank_valid[0]),
@@ -644,7 +653,7 @@ module apurimac_l2
     .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_bank1 (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (unit_rst[10]),
     .scan_en       (scan_en),
     .init_done     (init_done[1]),
     .req_valid     (bank_valid[1]),
@@ -673,7 +682,7 @@ module apurimac_l2
     .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_bank2 (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (unit_rst[11]),
     .scan_en       (scan_en),
     .init_done     (init_done[2]),
     .req_valid     (bank_valid[2]),
@@ -702,7 +711,7 @@ module apurimac_l2
     .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_bank3 (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (unit_rst[12]),
     .scan_en       (scan_en),
     .init_done     (init_done[3]),
     .req_valid     (bank_valid[3]),
@@ -730,8 +739,8 @@ module apurimac_l2
   // Control
   l2_control u_control (
     .clk          (clk),
-    .rst          (rst),
-    .ports_open   (ports_open),
+    .rst          (unit_rst[13]),
+    .ports_open   (ports_open[7]),
     .pclk         (pclk),
     .prst         (prst),
     .apb_psel     (apb_psel),

@@ -70,8 +70,10 @@ module l2_ack_queue
       end
     end
 
+    // The free slot at the tail takes the lookup's fields in every cycle, so only its valid waits
+    // for the late push decision
     always_ff @(posedge clk) begin
-      if (push & (tail == INDEX'(s))) begin
+      if (~slot_valid[s] & (tail == INDEX'(s))) begin
         slot_port[s] <= push_port;
         tag[s] <= push_tag;
         buffer_wait[s] <= push_buffers & ~buffer_done;

@@ -112,6 +112,8 @@ module l2_array
   logic       store_write_entry_used;
   logic [1:0] store_write_half_written;
   logic [1:0] store_write_half_partial;
+  logic [1:0][6:0] store_written_check;
+  logic [1:0][6:0] store_write_written_check;
   logic       write_slot;
 
   always_ff @(posedge clk) begin
@@ -131,6 +133,21 @@ module l2_array
     store_write <= store_array;
     store_write_entry <= store_array_entry;
     store_write_entry_used <= store_array_entry_used;
+    store_write_written_check <= store_written_check;
+  end
+
+  // Check bits of the written bytes alone, a cycle ahead of the merge
+  for (genvar h = 0; h < 2; h++) begin : gen_written_check
+    logic [31:0] written_bytes;
+
+    for (genvar i = 0; i < 4; i++) begin : gen_byte
+      assign written_bytes[8*i +: 8] = store_array.wdata[32*h + 8*i +: 8] & {8{store_array.be[4*h + i]}};
+    end
+
+    l2_ecc_encode encode (
+      .data  (written_bytes),
+      .check (store_written_check[h])
+    );
   end
 
   for (genvar h = 0; h < 2; h++) begin : gen_store_half
@@ -241,6 +258,7 @@ module l2_array
 
   // Correct stage
   logic [1:0][31:0] corrected;
+  logic [1:0][31:0] flip;
   logic [1:0][6:0]  syndrome;
   logic [1:0]       correctable;
   logic [1:0]       uncorrectable;
@@ -250,6 +268,7 @@ module l2_array
       .codeword      (raw[h]),
       .data          (corrected[h]),
       .syndrome      (syndrome[h]),
+      .flip          (flip[h]),
       .correctable   (correctable[h]),
       .uncorrectable (uncorrectable[h])
     );
@@ -300,7 +319,13 @@ module l2_array
   end
 
   // Merge and encode
+  // The code is linear, so the merged word's check bits need not wait for the correction. They
+  // are those of the raw bytes kept, of the written bytes (from the array stage) and, when the
+  // corrected bit lies in a kept byte, of that bit alone, which is the syndrome.
   logic [1:0][31:0] merged;
+  logic [1:0][31:0] kept;
+  logic [1:0][6:0]  kept_check;
+  logic [1:0]       kept_flip;
   logic [1:0][6:0]  merged_check;
   logic [1:0]       poisoned;
   logic             inject_spent;
@@ -311,12 +336,16 @@ module l2_array
   for (genvar h = 0; h < 2; h++) begin : gen_merge
     for (genvar i = 0; i < 4; i++) begin : gen_byte
       assign merged[h][8*i +: 8] = store_write.be[4*h + i] ? store_write.wdata[32*h + 8*i +: 8] : corrected[h][8*i +: 8];
+      assign kept[h][8*i +: 8] = {8{~store_write.be[4*h + i]}};
     end
 
     l2_ecc_encode encode (
-      .data  (merged[h]),
-      .check (merged_check[h])
+      .data  (raw[h][31:0] & kept[h]),
+      .check (kept_check[h])
     );
+
+    assign kept_flip[h] = |(flip[h] & kept[h]);
+    assign merged_check[h] = kept_check[h] ^ store_write_written_check[h] ^ ({7{kept_flip[h]}} & syndrome[h]);
 
     // An uncorrectable word under a partial store goes back with check bits 0 and 1 inverted, so it still reads as bad
     assign poisoned[h] = store_write_half_partial[h] & uncorrectable[h];
@@ -338,10 +367,20 @@ module l2_array
     end
   end
 
-  // Store completion
-  assign written = store_write_valid;
-  assign written_error = |poisoned;
-  assign written_entry = store_write_entry;
-  assign written_entry_used = store_write_entry_used;
+  // Store completion, registered here in the channel because the acknowledge queue and the
+  // pending table wait for it in the north strip
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= 1'b0;
+    end else begin
+      written <= store_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_error <= |poisoned;
+    written_entry <= store_write_entry;
+    written_entry_used <= store_write_entry_used;
+  end
 
 endmodule

@@ -53,7 +53,18 @@ module l2_bank
   logic [15:0] head_lower;
   logic        go;
 
-  assign req_ready = init_done & ~queue_full;
+  // The memory initialization ends in the channel, so the crossbar sees a copy registered here
+  logic init_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_ready <= 1'b0;
+    end else begin
+      init_ready <= init_done;
+    end
+  end
+
+  assign req_ready = init_ready & ~queue_full;
 
   l2_bank_queue queue (
     .clk        (clk),
@@ -251,6 +262,54 @@ module l2_bank
     .ack_ready     (ack_ready)
   );
 
+  // Response buffer claims
+  // The lookup stage claims a buffer and sees it free again through the registered done, all
+  // beside it in the north strip. The buffer in the south strip takes the claim one cycle later
+  // from the allocate registers, still a cycle ahead of its first beat, so no path runs from the
+  // lookup decision across the macro band in one cycle.
+  logic [1:0]           claimed;
+  logic [1:0][2:0]      claimed_port;
+  logic [1:0]           allocate_q;
+  logic [2:0]           allocate_port_q;
+  logic [3:0]           allocate_tag_q;
+  logic                 allocate_single_q;
+  logic [ACK_SLOTS:0]   allocate_wait_q;
+
+  assign buffer_busy = claimed;
+  assign buffer_port = claimed_port;
+
+  for (genvar b = 0; b < 2; b++) begin : gen_claim
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        claimed[b] <= 1'b0;
+      end else begin
+        claimed[b] <= allocate_buffer[b] | (claimed[b] & ~buffer_release[b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_buffer[b]) begin
+        claimed_port[b] <= head.port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocate_q <= 2'b00;
+    end else begin
+      allocate_q <= allocate_buffer;
+    end
+  end
+
+  // Releases in this cycle are applied here, and later ones in the buffer
+  always_ff @(posedge clk) begin
+    allocate_port_q <= head.port;
+    allocate_tag_q <= head.tag;
+    allocate_single_q <= head.single;
+    allocate_wait_q <= {buffer_wait_other, slot_snapshot} & ~{buffer_release[~buffer], slot_release};
+  end
+
   // Response buffers
   for (genvar b = 0; b < 2; b++) begin : gen_response
     l2_response_buffer #(
@@ -258,14 +317,14 @@ module l2_bank
     ) response (
       .clk             (clk),
       .rst             (rst),
-      .allocate        (allocate_buffer[b]),
-      .allocate_port   (head.port),
-      .allocate_tag    (head.tag),
-      .allocate_single (head.single),
-      .allocate_wait   ({buffer_wait_other, slot_snapshot}),
-      .release_wait    ({buffer_done[1 - b], slot_release}),
-      .busy            (buffer_busy[b]),
-      .port            (buffer_port[b]),
+      .allocate        (allocate_q[b]),
+      .allocate_port   (allocate_port_q),
+      .allocate_tag    (allocate_tag_q),
+      .allocate_single (allocate_single_q),
+      .allocate_wait   (allocate_wait_q),
+      .release_wait    ({buffer_release[1 - b], slot_release}),
+      .busy            (),
+      .port            (),
       .done            (buffer_done[b]),
       .write           (buffer_write[b]),
       .write_data      (buffer_data),

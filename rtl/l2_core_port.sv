@@ -1,8 +1,8 @@
-// One core port. Requests land in a two-entry skid buffer at the pins, get their bank decoded and
-// move into the head register that the request crossbar arbitrates on. Responses, invalidations
-// and acknowledges are registered next to the pins as well, because the cores leave us only part
-// of each cycle on these wires. The invalidation output has its own two-entry skid so that
-// inv_ready can pop it in the same cycle without a combinational path back to the banks.
+// One core port. Requests land in a two-entry skid buffer at the pins, and the skid's main
+// register, with its bank decoded, is what the request crossbar sends to its port queue. Responses,
+// invalidations and acknowledges are registered next to the pins as well, because the cores leave
+// us only part of each cycle on these wires. The invalidation output is a two-entry skid that the
+// crossbar fills on credit, and each pop goes back to it as a registered credit.
 module l2_core_port
   import l2_pkg::*;
 #(
@@ -38,7 +38,6 @@ module l2_core_port
   output logic        head_valid,
   output logic [3:0]  head_bank,
   output bank_req_t   head,
-  output logic        head_load,
   input  logic        head_grant,
 
   input  logic        response_valid,
@@ -51,7 +50,7 @@ module l2_core_port
   input  logic        inv_push,
   input  logic [9:0]  inv_push_addr,
   input  logic [5:0]  inv_push_id,
-  output logic        inv_room,
+  output logic        inv_free,
 
   output logic        ack_out_valid,
   output logic [5:0]  ack_out_id
@@ -74,14 +73,6 @@ module l2_core_port
   logic      accept;
   logic      main_free;
 
-  logic        head_write;
-  logic [7:0]  head_line;
-  logic [2:0]  head_beat;
-  logic        head_half;
-  logic [31:0] head_wdata;
-  logic [3:0]  head_be;
-  logic [3:0]  head_tag;
-
   logic       inv_pop;
   logic       inv_main_free;
   logic       inv_spare_valid;
@@ -96,8 +87,7 @@ module l2_core_port
   assign pin_request.tag = req_tag;
 
   assign accept = req_valid & req_ready;
-  assign head_load = main_valid & (~head_valid | head_grant);
-  assign main_free = ~main_valid | head_load;
+  assign main_free = ~main_valid | head_grant;
   assign spare_valid_next = spare_valid ? ~main_free : accept & ~main_free;
 
   // The data registers load whenever their slot is free, valid or not, so
@@ -125,36 +115,18 @@ module l2_core_port
     end
   end
 
-  // Head register and bank decode
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_bank <= 4'b0001 << main_request.addr[5:4];
-      head_write <= main_request.write;
-      head_line <= main_request.addr[13:6];
-      head_beat <= main_request.addr[3:1];
-      head_half <= main_request.addr[0];
-      head_wdata <= main_request.wdata;
-      head_be <= main_request.be;
-      head_tag <= main_request.tag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= head_load | (head_valid & ~head_grant);
-    end
-  end
-
+  // Head and bank decode. The main register drives the crossbar directly,
+  // because the crossbar's port queue is the next register.
+  assign head_valid = main_valid;
+  assign head_bank = 4'b0001 << main_request.addr[5:4];
   assign head.port = 3'(PORT);
-  assign head.write = head_write;
+  assign head.write = main_request.write;
   assign head.single = 1'b0;
-  assign head.line = head_line;
-  assign head.beat = head_beat;
-  assign head.wdata = {head_wdata, head_wdata};
-  assign head.be = head_half ? {head_be, 4'b0000} : {4'b0000, head_be};
-  assign head.tag = head_tag;
+  assign head.line = main_request.addr[13:6];
+  assign head.beat = main_request.addr[3:1];
+  assign head.wdata = {main_request.wdata, main_request.wdata};
+  assign head.be = main_request.addr[0] ? {main_request.be, 4'b0000} : {4'b0000, main_request.be};
+  assign head.tag = main_request.tag;
 
   // Response register
   always_ff @(posedge clk) begin
@@ -176,7 +148,6 @@ module l2_core_port
   // Invalidation skid buffer
   assign inv_pop = inv_valid & inv_ready;
   assign inv_main_free = ~inv_valid | inv_pop;
-  assign inv_room = ~inv_spare_valid;
 
   always_ff @(posedge clk) begin
     if (inv_main_free) begin
@@ -198,6 +169,14 @@ module l2_core_port
         inv_valid <= inv_spare_valid | inv_push;
       end
       inv_spare_valid <= inv_spare_valid ? ~inv_main_free : inv_push & ~inv_main_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inv_free <= 1'b0;
+    end else begin
+      inv_free <= inv_pop;
     end
   end
 

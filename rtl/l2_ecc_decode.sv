@@ -4,13 +4,13 @@ module l2_ecc_decode (
   input  logic [38:0] codeword,
   output logic [31:0] data,
   output logic [6:0]  syndrome,
+  output logic [31:0] flip,
   output logic        correctable,
   output logic        uncorrectable
 );
 
   logic [6:0] recomputed;
-  wire  [31:0] flip;
-  wire  [6:0]  check_flip;
+  wire  [6:0] check_flip;
 
   l2_ecc_encode recompute (
     .data  (codeword[31:0]),

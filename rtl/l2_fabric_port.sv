@@ -1,7 +1,6 @@
 // AXI4 slave port for the fabric. The read and write halves each offer one bank access at a
-// time, and we alternate between them when both are waiting. Accesses go through a two-entry
-// queue whose head is the port's request to the crossbar, so a grant only moves the queue and
-// never reaches back into the burst logic in the same cycle.
+// time, and we alternate between them when both are waiting. An access goes to the crossbar in the
+// cycle it is formed and waits in a one-entry skid when its bank slot is full.
 module l2_fabric_port
   import l2_pkg::*;
 (
@@ -42,7 +41,6 @@ module l2_fabric_port
   output logic        head_valid,
   output logic [3:0]  head_bank,
   output bank_req_t   head,
-  output logic        head_load,
   input  logic        head_grant,
 
   input  logic        beat_valid,
@@ -83,7 +81,6 @@ module l2_fabric_port
   fabric_access_t head_access;
   fabric_access_t spare_access;
   logic           spare_valid;
-  logic           head_free;
 
   logic [BANKS-1:0]      ack_valid_q;
   logic [BANKS-1:0][1:0] ack_tag_q;
@@ -181,14 +178,13 @@ module l2_fabric_port
     end
   end
 
-  // Access queue
-  assign head_free = ~head_valid | head_grant;
-  assign head_load = head_free & (spare_valid | push);
+  // Access skid. A new access goes straight to the crossbar and waits in the
+  // spare only when its bank slot has no room. The grant comes from credit
+  // registers in the crossbar, so it never reaches back to a bank.
+  assign head_valid = spare_valid | push;
+  assign head_access = spare_valid ? spare_access : push_access;
 
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_access <= spare_valid ? spare_access : push_access;
-    end
     if (~spare_valid) begin
       spare_access <= push_access;
     end
@@ -196,13 +192,9 @@ module l2_fabric_port
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (head_free) begin
-        head_valid <= spare_valid | push;
-      end
-      spare_valid <= spare_valid ? ~head_free : push & ~head_free;
+      spare_valid <= head_valid & ~head_grant;
     end
   end
 

@@ -55,6 +55,9 @@ module l2_fabric_read
   logic         accept;
   logic         main_free;
   logic         address_take;
+  logic         address_direct;
+  logic         burst_free;
+  axi_address_t take_address;
 
   logic         burst_active;
   logic [15:0]  burst_address;
@@ -74,6 +77,9 @@ module l2_fabric_read
   logic [2:0]   read_pointer;
   logic         room;
   logic         slot_pop;
+  logic         beat_next;
+  logic         bypass;
+  logic         slot_take;
   logic [SLOTS-1:0]       slot_filled;
   logic [SLOTS-1:0][63:0] slot_data;
   logic [SLOTS-1:0]       slot_error;
@@ -120,7 +126,7 @@ module l2_fabric_read
       axi_arready <= 1'b0;
     end else begin
       if (main_free) begin
-        main_valid <= spare_valid | accept;
+        main_valid <= spare_valid | (accept & ~address_direct);
       end
       spare_valid <= spare_valid_next;
       axi_arready <= ports_open & ~spare_valid_next;
@@ -128,7 +134,9 @@ module l2_fabric_read
   end
 
   // Burst walk
-  assign main_unsupported = (main_address.size > 3'd3) | (main_address.burst == 2'b11) | ((main_address.burst == 2'b10) & (main_address.len != 8'd1) & (main_address.len != 8'd3) & (main_address.len != 8'd7) & (main_address.len != 8'd15));
+  // A burst starts from the skid's main register, or straight from the pins when the skid is empty
+  assign take_address = main_valid ? main_address : pin_address;
+  assign main_unsupported = (take_address.size > 3'd3) | (take_address.burst == 2'b11) | ((take_address.burst == 2'b10) & (take_address.len != 8'd1) & (take_address.len != 8'd3) & (take_address.len != 8'd7) & (take_address.len != 8'd15));
 
   assign room = ~slot_count[3];
   assign burst_last = burst_remaining == 8'd0;
@@ -136,7 +144,9 @@ module l2_fabric_read
   assign issue_word = burst_address[15:3];
   assign issue_tag = {1'b0, alloc_pointer};
   assign beat_step = burst_active & room & (burst_error | issue_taken);
-  assign address_take = main_valid & (~burst_active | (beat_step & burst_last));
+  assign burst_free = ~burst_active | (beat_step & burst_last);
+  assign address_take = main_valid & burst_free;
+  assign address_direct = accept & ~main_valid & burst_free;
 
   l2_fabric_address u_address (
     .address      (burst_address),
@@ -147,13 +157,13 @@ module l2_fabric_read
   );
 
   always_ff @(posedge clk) begin
-    if (address_take) begin
-      burst_address <= main_address.addr;
-      burst_remaining <= main_address.len;
-      burst_length <= main_address.len[3:0];
-      burst_size <= main_address.size[1:0];
-      burst_type <= main_address.burst;
-      burst_id <= main_address.id;
+    if (address_take | address_direct) begin
+      burst_address <= take_address.addr;
+      burst_remaining <= take_address.len;
+      burst_length <= take_address.len[3:0];
+      burst_size <= take_address.size[1:0];
+      burst_type <= take_address.burst;
+      burst_id <= take_address.id;
       burst_error <= main_unsupported;
     end else if (beat_step) begin
       burst_address <= next_address;
@@ -164,7 +174,7 @@ module l2_fabric_read
   always_ff @(posedge clk) begin
     if (rst) begin
       burst_active <= 1'b0;
-    end else if (address_take) begin
+    end else if (address_take | address_direct) begin
       burst_active <= 1'b1;
     end else if (beat_step & burst_last) begin
       burst_active <= 1'b0;
@@ -172,7 +182,11 @@ module l2_fabric_read
   end
 
   // Read slots
+  // A beat for the slot at the read pointer goes straight to R when R is free, and skips its slot.
   assign slot_pop = slot_filled[read_pointer] & ~r_spare_valid;
+  assign beat_next = beat_valid & (beat_tag == read_pointer);
+  assign bypass = beat_next & ~r_spare_valid & r_main_free;
+  assign slot_take = slot_pop | bypass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -180,9 +194,9 @@ module l2_fabric_read
       alloc_pointer <= 3'd0;
       read_pointer <= 3'd0;
     end else begin
-      slot_count <= slot_count + 4'(beat_step) - 4'(slot_pop);
+      slot_count <= slot_count + 4'(beat_step) - 4'(slot_take);
       alloc_pointer <= alloc_pointer + 3'(beat_step);
-      read_pointer <= read_pointer + 3'(slot_pop);
+      read_pointer <= read_pointer + 3'(slot_take);
     end
   end
 
@@ -190,7 +204,7 @@ module l2_fabric_read
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (rst) begin
         slot_filled[slot] <= 1'b0;
-      end else if (beat_valid & (beat_tag == 3'(slot))) begin
+      end else if (beat_valid & (beat_tag == 3'(slot)) & ~bypass) begin
         slot_filled[slot] <= 1'b1;
       end else if (beat_step & burst_error & (alloc_pointer == 3'(slot))) begin
         slot_filled[slot] <= 1'b1;
@@ -218,15 +232,16 @@ module l2_fabric_read
 
   // R skid buffer
   assign head_id = slot_id[read_pointer];
-  assign head_data = slot_data[read_pointer];
-  assign head_resp = slot_error[read_pointer] ? 2'b10 : 2'b00;
+  // The selects leave out axi_rready, which reaches only the load enables
+  assign head_data = beat_next ? beat_data : slot_data[read_pointer];
+  assign head_resp = (beat_next ? beat_error : slot_error[read_pointer]) ? 2'b10 : 2'b00;
   assign head_last = slot_last[read_pointer];
 
   assign r_pop = axi_rvalid & axi_rready;
   assign r_main_free = ~axi_rvalid | r_pop;
 
   // The output loads only a real beat, since a slot that was never filled holds unknown bits
-  assign r_load = r_main_free & (r_spare_valid | slot_pop);
+  assign r_load = r_main_free & (r_spare_valid | slot_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -257,7 +272,7 @@ module l2_fabric_read
       r_spare_valid <= 1'b0;
     end else begin
       if (r_main_free) begin
-        axi_rvalid <= r_spare_valid | slot_pop;
+        axi_rvalid <= r_spare_valid | slot_take;
       end
       r_spare_valid <= r_spare_valid ? ~r_main_free : slot_pop & ~r_main_free;
     end

@@ -226,8 +226,10 @@ module l2_pending_table
       end
     end
 
+    // A free entry takes the lookup's fields in every cycle, so only its valid waits for the late
+    // allocate decision
     always_ff @(posedge clk) begin
-      if (allocate_here) begin
+      if (~valid[e]) begin
         line[e] <= lookup_line;
         port[e] <= allocate_port;
         tag[e] <= allocate_tag;

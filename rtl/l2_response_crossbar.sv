@@ -1,14 +1,18 @@
 // Response and invalidation crossbar. For every core we pick a bank round robin, and within that
 // bank the oldest of its two beat channels and the core's store acknowledge register, and a line
 // read then holds the core's path for all eight beats. Invalidations get their own round robin per
-// core. Each channel from a bank first meets a holding register that keeps the item when no one
-// takes it, so every ready back to a bank is a register and no path runs from one bank through a
-// choice into another.
+// core. Each beat channel from a bank first meets a holding register that keeps the beat when no
+// one takes it, so every ready back to a bank is a register and no path runs from one bank
+// through a choice into another. The choice sits beside the response buffers in the south strip,
+// so each core's pick goes through a stage register before it crosses to the port. Store
+// acknowledges and invalidations are decided in the north strip beside the banks' tables and
+// sent across on credit.
 module l2_response_crossbar
   import l2_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              rst_north,
 
   input  logic [BANKS-1:0][1:0]             beat_valid,
   input  read_beat_t [BANKS-1:0][1:0]       beat,
@@ -34,7 +38,7 @@ module l2_response_crossbar
   output logic [CORES-1:0]                  inv_push,
   output logic [CORES-1:0][9:0]             inv_push_addr,
   output logic [CORES-1:0][5:0]             inv_push_id,
-  input  logic [CORES-1:0]                  inv_room,
+  input  logic [CORES-1:0]                  inv_free,
 
   input  logic [CORES-1:0]                  core_ack_valid,
   input  logic [CORES-1:0][5:0]             core_ack_id,
@@ -54,7 +58,9 @@ module l2_response_crossbar
   localparam int SOURCES = 2 * BANKS;
 
   logic [CORES-1:0][BANKS-1:0][CHANNELS-1:0] taken_by;
-  logic [CORES-1:0][BANKS-1:0]               captured_by;
+  logic [BANKS-1:0][CORES-1:0]               ack_capture;
+  logic [BANKS-1:0][CORES-1:0]               ack_full;
+  logic [CORES-1:0][BANKS-1:0]               ack_freed;
   logic [SOURCES-1:0]                        fabric_beat_offers;
   logic [SOURCES-1:0]                        fabric_beat_taken;
   logic [SOURCES-1:0][2:0]                   fabric_tag_terms;
@@ -65,10 +71,6 @@ module l2_response_crossbar
   read_beat_t [BANKS-1:0][1:0]               beat_front;
   logic [BANKS-1:0][1:0]                     beat_offer_valid;
   read_beat_t [BANKS-1:0][1:0]               beat_offer;
-  logic [BANKS-1:0]                          ack_front_valid;
-  store_ack_t [BANKS-1:0]                    ack_front;
-  logic [BANKS-1:0]                          ack_offer_valid;
-  store_ack_t [BANKS-1:0]                    ack_offer;
   logic [BANKS-1:0][CORES-1:0]               inv_front_valid;
   logic [BANKS-1:0][CORES-1:0][7:0]          inv_front_line;
   logic [BANKS-1:0][CORES-1:0][3:0]          inv_front_entry;
@@ -93,13 +95,23 @@ module l2_response_crossbar
       end
     end
 
-    assign ack_offer_valid[b] = ack_front_valid[b] | store_ack_valid[b];
-    assign ack_offer[b] = ack_front_valid[b] ? ack_front[b] : store_ack[b];
-    assign store_ack_ready[b] = ~ack_front_valid[b];
+    // Store acknowledges, decided beside the bank. The bank keeps its own copy of which cores'
+    // acknowledge registers are full, so a capture never waits for the response choice in the
+    // south strip. The fabric takes every acknowledge at once.
+    logic [CORES-1:0] ack_for_core;
 
-    always_ff @(posedge clk) begin
-      if (store_ack_ready[b] & store_ack_valid[b]) begin
-        ack_front[b] <= store_ack[b];
+    assign store_ack_ready[b] = ~(|(ack_full[b] & ack_for_core));
+
+    for (genvar c = 0; c < CORES; c++) begin : g_ack_full
+      assign ack_for_core[c] = store_ack[b].port == 3'(c);
+      assign ack_capture[b][c] = store_ack_valid[b] & ack_for_core[c] & ~ack_full[b][c];
+
+      always_ff @(posedge clk) begin
+        if (rst_north) begin
+          ack_full[b][c] <= 1'b0;
+        end else begin
+          ack_full[b][c] <= ack_capture[b][c] | (ack_full[b][c] & ~ack_freed[c][b]);
+        end
       end
     end
 
@@ -117,7 +129,7 @@ module l2_response_crossbar
       end
 
       always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_north) begin
           inv_front_valid[b][c] <= 1'b0;
         end else begin
           inv_front_valid[b][c] <= inv_offer_valid[b][c] & ~inv_taken[b][c];
@@ -141,8 +153,6 @@ module l2_response_crossbar
     logic [BANKS-1:0]               ack_held;
     logic [BANKS-1:0][3:0]          ack_held_tag;
     logic [BANKS-1:0]               ack_held_error;
-    logic [BANKS-1:0]               ack_raised;
-    logic [BANKS-1:0]               ack_capture;
     logic [BANKS-1:0]               ack_taken;
     logic [BANKS-1:0]               bank_offers;
     logic [BANKS-1:0]               bank_choice;
@@ -162,12 +172,6 @@ module l2_response_crossbar
     logic                           lock_start;
     logic                           taken_last;
 
-    logic [BANKS-1:0]               inv_offers;
-    logic [BANKS-1:0]               inv_choice;
-    logic [BANKS-1:0][9:0]          inv_addr_terms;
-    logic [BANKS-1:0][5:0]          inv_id_terms;
-    logic [9:0]                     inv_addr;
-    logic [5:0]                     inv_id;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
@@ -175,7 +179,6 @@ module l2_response_crossbar
       assign offered[b][0] = beat_offer_valid[b][0] & (beat_offer[b][0].port == 3'(c));
       assign offered[b][1] = beat_offer_valid[b][1] & (beat_offer[b][1].port == 3'(c));
       assign offered[b][ACK] = ack_held[b];
-      assign ack_raised[b] = ack_offer_valid[b] & (ack_offer[b].port == 3'(c));
 
       // Two reads of one core must leave in lookup order, which is the order
       // their first beats show up in, so we keep arrival order and a tie goes
@@ -217,36 +220,32 @@ module l2_response_crossbar
         end else begin
           presented[b] <= offered[b][1:0] & ~finishing[b];
           first_before_second[b] <= first_before_second_now[b];
-          burst_before_ack[b] <= ack_capture[b] ? 2'b11 : burst_before_ack_now[b];
+          burst_before_ack[b] <= ack_capture[b][c] ? 2'b11 : burst_before_ack_now[b];
         end
       end
 
-      // Store acknowledge register. It takes a new acknowledge in the cycle
-      // its old one leaves.
-      assign ack_capture[b] = ack_raised[b] & (~ack_held[b] | ack_taken[b]);
-
+      // Store acknowledge register, loaded across the band from the bank's decision. Its
+      // release goes back as a registered pulse.
       always_ff @(posedge clk) begin
         if (rst) begin
           ack_held[b] <= 1'b0;
-        end else if (ack_capture[b]) begin
-          ack_held[b] <= 1'b1;
-        end else if (ack_taken[b]) begin
-          ack_held[b] <= 1'b0;
+          ack_freed[c][b] <= 1'b0;
+        end else begin
+          if (ack_capture[b][c]) begin
+            ack_held[b] <= 1'b1;
+          end else if (ack_taken[b]) begin
+            ack_held[b] <= 1'b0;
+          end
+          ack_freed[c][b] <= ack_taken[b];
         end
       end
 
       always_ff @(posedge clk) begin
-        if (ack_capture[b]) begin
-          ack_held_tag[b] <= ack_offer[b].tag;
-          ack_held_error[b] <= ack_offer[b].error;
+        if (ack_capture[b][c]) begin
+          ack_held_tag[b] <= store_ack[b].tag;
+          ack_held_error[b] <= store_ack[b].error;
         end
       end
-
-      // Invalidation terms
-      assign inv_offers[b] = inv_offer_valid[b][c];
-      assign inv_taken[b][c] = inv_room[c] & inv_choice[b];
-      assign inv_addr_terms[b] = {10{inv_choice[b]}} & {inv_offer_line[b][c], 2'(b)};
-      assign inv_id_terms[b] = {6{inv_choice[b]}} & {2'(b), inv_offer_entry[b][c]};
     end
 
     // Bank choice
@@ -262,7 +261,6 @@ module l2_response_crossbar
 
     assign taken = selected & offered;
     assign taken_by[c] = taken;
-    assign captured_by[c] = ack_capture;
 
     // Response to the core port
     always_comb begin
@@ -289,12 +287,26 @@ module l2_response_crossbar
     assign taken_last = (|last_terms) | (|ack_taken);
     assign lock_start = ~locked & (|start_terms);
 
-    assign response_valid[c] = |taken;
-    assign response_data[c] = data;
-    assign response_tag[c] = tag;
-    assign response_write[c] = |ack_taken;
-    assign response_last[c] = taken_last;
-    assign response_error[c] = (|beat_error_terms) | (|ack_error_terms);
+    // Stage register on the way to the core port. Its control bits are reset, because the port
+    // passes them on to control outputs.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        response_valid[c] <= 1'b0;
+        response_write[c] <= 1'b0;
+        response_last[c] <= 1'b0;
+        response_error[c] <= 1'b0;
+      end else begin
+        response_valid[c] <= |taken;
+        response_write[c] <= |ack_taken;
+        response_last[c] <= taken_last;
+        response_error[c] <= (|beat_error_terms) | (|ack_error_terms);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      response_data[c] <= data;
+      response_tag[c] <= tag;
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -311,15 +323,37 @@ module l2_response_crossbar
         lock_source <= start_source;
       end
     end
+  end
 
-    // Invalidations to the core port
+  // Invalidations to the core ports. The port's two-entry skid is filled on
+  // credit, and each pop comes back as a registered pulse.
+  for (genvar c = 0; c < CORES; c++) begin : g_inv_core
+    logic [BANKS-1:0]      inv_offers;
+    logic [BANKS-1:0]      inv_choice;
+    logic [BANKS-1:0][9:0] inv_addr_terms;
+    logic [BANKS-1:0][5:0] inv_id_terms;
+    logic [9:0]            inv_addr;
+    logic [5:0]            inv_id;
+    logic [1:0]            inv_used;
+    logic                  inv_room;
+    logic                  inv_send;
+
+    assign inv_room = ~inv_used[1];
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign inv_offers[b] = inv_offer_valid[b][c];
+      assign inv_taken[b][c] = inv_room & inv_choice[b];
+      assign inv_addr_terms[b] = {10{inv_choice[b]}} & {inv_offer_line[b][c], 2'(b)};
+      assign inv_id_terms[b] = {6{inv_choice[b]}} & {2'(b), inv_offer_entry[b][c]};
+    end
+
     l2_round_robin #(
       .WIDTH (BANKS)
     ) u_inv_choice (
       .clk      (clk),
-      .rst      (rst),
+      .rst      (rst_north),
       .requests (inv_offers),
-      .advance  (inv_room[c]),
+      .advance  (inv_room),
       .grant    (inv_choice)
     );
 
@@ -332,9 +366,22 @@ module l2_response_crossbar
       end
     end
 
-    assign inv_push[c] = inv_room[c] & (|inv_offers);
-    assign inv_push_addr[c] = inv_addr;
-    assign inv_push_id[c] = inv_id;
+    assign inv_send = inv_room & (|inv_offers);
+
+    always_ff @(posedge clk) begin
+      if (rst_north) begin
+        inv_used <= 2'd0;
+        inv_push[c] <= 1'b0;
+      end else begin
+        inv_used <= inv_used + 2'(inv_send) - 2'(inv_free[c]);
+        inv_push[c] <= inv_send;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      inv_push_addr[c] <= inv_addr;
+      inv_push_id[c] <= inv_id;
+    end
   end
 
   // Fabric beats and acknowledges. The fabric port has room for every beat it
@@ -347,9 +394,9 @@ module l2_response_crossbar
       assign fabric_error_terms[2*b+k] = fabric_beat_taken[2*b+k] & beat_offer[b][k].error;
     end
 
-    assign fabric_ack_valid[b] = ack_offer_valid[b] & (ack_offer[b].port == 3'(FABRIC));
-    assign fabric_ack_tag[b] = ack_offer[b].tag[1:0];
-    assign fabric_ack_error[b] = ack_offer[b].error;
+    assign fabric_ack_valid[b] = store_ack_valid[b] & (store_ack[b].port == 3'(FABRIC));
+    assign fabric_ack_tag[b] = store_ack[b].tag[1:0];
+    assign fabric_ack_error[b] = store_ack[b].error;
   end
 
   l2_round_robin #(
@@ -362,42 +409,51 @@ module l2_response_crossbar
     .grant    (fabric_beat_taken)
   );
 
+  // Stage register on the way to the fabric port in the west column
+  logic [2:0]  fabric_tag;
+  logic [63:0] fabric_data;
+
   always_comb begin
-    fabric_beat_tag = 3'd0;
-    fabric_beat_data = 64'd0;
+    fabric_tag = 3'd0;
+    fabric_data = 64'd0;
     for (int source = 0; source < SOURCES; source++) begin
-      fabric_beat_tag = fabric_beat_tag | fabric_tag_terms[source];
-      fabric_beat_data = fabric_beat_data | fabric_data_terms[source];
+      fabric_tag = fabric_tag | fabric_tag_terms[source];
+      fabric_data = fabric_data | fabric_data_terms[source];
     end
   end
 
-  assign fabric_beat_valid = |fabric_beat_taken;
-  assign fabric_beat_error = |fabric_error_terms;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fabric_beat_valid <= 1'b0;
+    end else begin
+      fabric_beat_valid <= |fabric_beat_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fabric_beat_tag <= fabric_tag;
+    fabric_beat_data <= fabric_data;
+    fabric_beat_error <= |fabric_error_terms;
+  end
 
   // Holding registers fill with what was offered and not taken
   for (genvar b = 0; b < BANKS; b++) begin : g_hold
     logic [1:0][CORES-1:0] beat_takers;
-    logic [CORES-1:0]      ack_takers;
     logic [1:0]            beat_gone;
-    logic                  ack_gone;
 
     for (genvar c = 0; c < CORES; c++) begin : g_core
       assign beat_takers[0][c] = taken_by[c][b][0];
       assign beat_takers[1][c] = taken_by[c][b][1];
-      assign ack_takers[c] = captured_by[c][b];
     end
 
     assign beat_gone[0] = fabric_beat_taken[2*b] | (|beat_takers[0]);
     assign beat_gone[1] = fabric_beat_taken[2*b+1] | (|beat_takers[1]);
-    assign ack_gone = fabric_ack_valid[b] | (|ack_takers);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         beat_front_valid[b] <= 2'b00;
-        ack_front_valid[b] <= 1'b0;
       end else begin
         beat_front_valid[b] <= beat_offer_valid[b] & ~beat_gone;
-        ack_front_valid[b] <= ack_offer_valid[b] & ~ack_gone;
       end
     end
   end
@@ -406,7 +462,7 @@ module l2_response_crossbar
   for (genvar b = 0; b < BANKS; b++) begin : g_ack
     for (genvar c = 0; c < CORES; c++) begin : g_core
       always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_north) begin
           inv_ack_valid[b][c] <= 1'b0;
         end else begin
           inv_ack_valid[b][c] <= core_ack_valid[c] & (core_ack_id[c][5:4] == 2'(b));

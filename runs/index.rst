@@ -49,3 +49,33 @@ beside this table.
      - 2.10% of tiles at global placement
      - not routed
      - 60.1%
+   * - ``r04_registered_crossings.rst``
+     - detailed placement
+     - 99,564
+     - 134,745
+     - -455
+     - -390
+     - -1.1
+     - 1.22% of tiles at global placement
+     - not routed
+     - 58.0%
+   * - ``r05_stage_registers_in_boxes.rst``
+     - repair_design (stopped)
+     - 98,955
+     -
+     -
+     -
+     -
+     - 1.97% of tiles at global placement
+     - not routed
+     -
+   * - ``r06_placement_repair.rst``
+     - detailed placement, setup repaired
+     - 99,928
+     - 135,026
+     - -177
+     - -54
+     - -3.1
+     - 1.68% of tiles at global placement
+     - not routed
+     - 58.2%

@@ -801,12 +801,37 @@ module apurimac_l2_tb;
         wait_idle(100, "uncontended read");
         if (agents[c].max_latency > worst)
           worst = agents[c].max_latency;
-        if (agents[c].max_latency != 7 && late == "")
-          late = $sformatf("core %0d read from bank %0d returned its first beat in cycle %0d, not 7", c, b,
+        if (agents[c].max_latency != 8 && late == "")
+          late = $sformatf("core %0d read from bank %0d returned its first beat in cycle %0d, not 8", c, b,
                            agents[c].max_latency);
       end
     end
     $display("FIGURE uncontended_read_latency %0d", worst);
+
+    // Stores that invalidate nobody, from the handshake to the acknowledge
+    for (int c = 0; c < CORES; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        agents[c].store(word(b, 200 + c, $urandom_range(7), $urandom_range(1)), $urandom(), (b % 2) ? 4'hf : 4'h3);
+        wait_idle(100, "uncontended store");
+        $display("bench: store of core %0d to bank %0d acknowledged %0d cycles after its handshake", c, b,
+                 agents[c].last_store_ack - agents[c].last_handshake);
+        if (agents[c].last_store_ack - agents[c].last_handshake != 11 && late == "")
+          late = $sformatf("store of core %0d to bank %0d acknowledged in cycle %0d, not 11", c, b,
+                           agents[c].last_store_ack - agents[c].last_handshake);
+      end
+    end
+
+    // Fabric reads, from the AR handshake to the first R beat
+    for (int b = 0; b < BANKS; b++) begin
+      axi_burst burst = make_read(4'(b), 16'(word(b, $urandom_range(255), $urandom_range(7), 0) << 2), 0, 3, INCR);
+      fabric.read(burst);
+      wait_idle(100, "uncontended fabric read");
+      $display("bench: fabric read from bank %0d returned its first beat %0d cycles after AR", b,
+               burst.first_data - burst.address_handshake);
+      if (burst.first_data - burst.address_handshake > 8 && late == "")
+        late = $sformatf("fabric read from bank %0d returned its first beat in cycle %0d, after the limit of 8", b,
+                         burst.first_data - burst.address_handshake);
+    end
     if (late != "")
       fail(late);
   endtask
@@ -1089,7 +1114,7 @@ module apurimac_l2_tb;
 
   // A fabric AR reaches a bank's lookup this many cycles later than a core request taken in
   // the same cycle
-  localparam int FABRIC_LOOKUP_LEAD = 1;
+  localparam int FABRIC_LOOKUP_LEAD = 0;
 
   task automatic expect_read(int c, int address, logic [31:0] expected, string what);
     agents[c].read(address);
@@ -1209,6 +1234,9 @@ module apurimac_l2_tb;
     if (agents[0].last_handshake != base || burst.address_handshake != base + 2 - FABRIC_LOOKUP_LEAD)
       fail($sformatf("bench: %s was not taken in the planned cycles", what));
     latency = burst.first_data - burst.address_handshake;
+    if (latency != 9)
+      fail($sformatf("bench: %s: the fabric read's first beat came %0d cycles after AR, not 9, so it did not meet the write",
+                     what, latency));
     expect_read(3, first, {first_value[31:24], 8'hc3, 8'ha5, first_value[7:0]}, what);
     expect_read(3, third, third_value, what);
   endtask
@@ -1768,7 +1796,10 @@ module apurimac_l2_tb;
     end
     $display("APB against a %0d-cycle main reset: %0d transfers with a pulse inside, %0d refused, %0d served before the reset, %0d after it, longest access phase %0d pclk cycles",
              length, pulses, outcomes[REFUSED], outcomes[SERVED_BEFORE], outcomes[SERVED_AFTER], longest);
-    if (outcomes[REFUSED] == 0 || outcomes[SERVED_BEFORE] == 0 || outcomes[SERVED_AFTER] == 0)
+    // The main reset reaches the units three clk cycles after the pin, so a pulse of four cycles
+    // that starts after psel rises still holds them when the request arrives. Only shorter
+    // pulses can let a transfer be served after the reset.
+    if (outcomes[REFUSED] == 0 || outcomes[SERVED_BEFORE] == 0 || (length < 4 && outcomes[SERVED_AFTER] == 0))
       fail($sformatf("bench: the %0d-cycle main reset sweep did not reach every outcome", length));
 
     push_first_accesses(200 + length);
@@ -2078,11 +2109,11 @@ module apurimac_l2_tb;
     wait_cycles(20);
 
     // Full bank queues: the prober's port fills while other banks and ports go on
-    agents[prober].max_outstanding = 8;
+    agents[prober].max_outstanding = 12;
     reads_before = agents[prober].reads_done;
     fabric_reads_before = fabric.reads_done;
-    for (int i = 0; i < 8; i++)
-      agents[prober].read(word(0, 40 + i, i));
+    for (int i = 0; i < 12; i++)
+      agents[prober].read(word(0, 40 + i, i % 8));
     agents[holder].read(word(1, 41));
     fabric.read(make_read(4'h2, 16'(word(2, 42) << 2), 7, 3, INCR));
     stalled = 0;
@@ -2092,7 +2123,7 @@ module apurimac_l2_tb;
         stalled = 1;
     end
     if (!stalled)
-      fail("core 4's req_ready never fell with bank 0 stalled and eight requests for it");
+      fail("core 4's req_ready never fell with bank 0 stalled and twelve requests for it");
     if (agents[prober].reads_done != reads_before)
       fail("a read of a stalled bank was served");
     if (!agents[holder].quiet() || fabric.reads_done != fabric_reads_before + 1)

@@ -148,10 +148,12 @@ module four_state_reset_tb;
     end
   endtask
 
+  // The pin reaches the core outputs through the two synchronizer stages, the unit's reset
+  // copy and two register stages, so the outputs are checked from the sixth edge in reset on.
   always @(posedge clk) begin
     if (!rst_n)
       reset_edges = reset_edges + 1;
-    if (reset_edges > 4)
+    if (reset_edges > 5)
       checking = 1;
     if (checking) begin
       if (^req_ready === 1'bx) report_unknown("req_ready", 0);
