@@ -57,6 +57,12 @@ endif
 # Floorplan, pins, macros, power grid and placement
 include $(PROJECT_ROOT)/flow/physical.mk
 
+# Clock tree
+include $(PROJECT_ROOT)/flow/clock.mk
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
+
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl

@@ -1,0 +1,35 @@
+CLOCK_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Clock tree
+# The prepare hook builds the whole clk tree, from the leaf buffers and clock gates up to a
+# trunk that starts at the pin, and the stock step builds only the small pclk tree, with its own
+# repair off. The finish hook hangs the SRAMs on the register tree and reads the constraints
+# again before repair, because the port budgets count from the registers' mean clock arrival.
+# CLOCK_REPAIR_TIMING=0 leaves the repair out, for trials on a placement that misses setup far.
+export PRE_CTS_TCL = $(CLOCK_DIR)cts_prepare.tcl
+export POST_CTS_TCL = $(CLOCK_DIR)cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_REPAIR_TIMING ?= 1
+export CTS_ARGS = -clk_nets pclk -sink_clustering_enable -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Leaf and gate levels
+# A leaf buffer drives at most 32 registers within 25 um, and the branch buffer that stands in
+# for a clock gate matches the gate's delay at the same load. The tree's cells are SLVT, some
+# 1,000 of them, because every stage at SS counts against the insertion delay.
+export CLOCK_LEAF_SIZE = 32
+export CLOCK_LEAF_SPAN = 25
+export CLOCK_LEAF_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+
+# Trunk
+# Trunk cells are sized until their loads' estimated slew stays under 75% of the clock limit,
+# because extraction of a routed trial read up to 9 ps more than the estimate.
+export CLOCK_TRUNK_SLEW = 0.75
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_SIZES = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_FANOUTS = 2 2 4 4
+export CLOCK_TRUNK_MIDDLE_CUTS = 2
+export CLOCK_TRUNK_REACH = 90
+export CLOCK_ROOT_REACH = 140
