@@ -95,6 +95,8 @@ package apurimac_l2_agents_pkg;
     int            max_latency;
     longint        reads_done;
     longint        stores_done;
+    longint        error_beats;
+    longint        error_acks;
     longint        invalidations;
     int            last_invalidation_line;
     longint        invalidated_at[int];
@@ -125,6 +127,8 @@ package apurimac_l2_agents_pkg;
       max_latency = 0;
       reads_done = 0;
       stores_done = 0;
+      error_beats = 0;
+      error_acks = 0;
       invalidations = 0;
       last_invalidation_line = -1;
       invalidated_at.delete();
@@ -372,6 +376,8 @@ package apurimac_l2_agents_pkg;
       if (now.rsp_error != request.expect_error)
         fail($sformatf("%s: acknowledge of store to %04x has rsp_error %b, expected %b", name, request.address,
                        now.rsp_error, request.expect_error));
+      if (now.rsp_error)
+        error_acks++;
       who = $sformatf("%s store to word %04x", name, request.address);
       store_acknowledged(int'(request.address), request.seq);
       check_dropped(index, who, int'(request.address[13:4]), request.handshake);
@@ -401,6 +407,8 @@ package apurimac_l2_agents_pkg;
                  now.rsp_data, now.rsp_error, $sformatf("%s line read of %04x, beat %0d", name, request.address,
                  beat), version_low, version_high);
       l1_beat(index, line, beat, version_low, version_high);
+      if (now.rsp_error)
+        error_beats++;
       line_read_data[beat] = now.rsp_data;
       read_beats++;
       requests[burst_tag].beats++;

@@ -1370,6 +1370,32 @@ module apurimac_l2_tb;
     expect_ecc_registers("after the check bit sweep");
   endtask
 
+  // Every core reads a beat with a double error, then stores a byte into it
+  task automatic double_error_every_core(int bank);
+    int target = word(bank, 24, 5, 1);
+    longint beats_before;
+    longint acks_before;
+
+    inject(bank, 1, 4, 1, 35, 1);
+    agents[5].store(target, 32'h5eed_0bad, 4'hf);
+    wait_idle(100, "store with a double error injected");
+    expect_injection_done("a core store");
+    for (int c = 0; c < CORES; c++) begin
+      beats_before = agents[c].error_beats;
+      acks_before = agents[c].error_acks;
+      agents[c].read(target);
+      wait_idle(100, "read of a double error");
+      if (agents[c].error_beats != beats_before + 1)
+        fail($sformatf("core %0d: line read over a double error gave %0d beats with rsp_error, expected 1", c,
+                       agents[c].error_beats - beats_before));
+      agents[c].store(target, 32'h1111_1111 * (c + 1), 4'b0001 << (c % 4));
+      wait_idle(100, "byte store over a double error");
+      if (agents[c].error_acks != acks_before + 1)
+        fail($sformatf("core %0d: byte store over a double error was acknowledged without rsp_error", c));
+    end
+    expect_ecc_registers("after every core met a double error");
+  endtask
+
   task automatic test_ecc();
     int first_word = word(2, 7, 3, 1);
     int second_word = word(3, 9, 0, 0);
@@ -1419,6 +1445,7 @@ module apurimac_l2_tb;
     apb_expect(CLEAR, 32'h0, "CLEAR");
 
     partial_over_errors(1);
+    double_error_every_core(0);
 
     // Two single errors in one beat count twice
     inject(3, 0, 9, 1, 0, 0);
@@ -1808,6 +1835,69 @@ module apurimac_l2_tb;
     check_first_accesses($sformatf("after %0d-cycle main resets", length));
   endtask
 
+  // Every core port full behind a stalled bank when rst_n falls for length cycles. Bank 3 waits
+  // on a store whose invalidation core 5 has taken but not acknowledged, so that no valid is high
+  // when the pin rises again. The units see the pin three cycles late, which matters for the
+  // one-cycle pulse. That pulse is below the specification's minimum of four cycles, and we keep
+  // it because it is the only length at which a request that a port failed to drop is offered
+  // after the crossbar has left reset.
+  task automatic held_requests_at_reset(int length);
+    int held_line = word(3, 120);
+    int target;
+    int waited = 0;
+    longint invalidations_before;
+    string when = $sformatf("across a %0d-cycle main reset", length);
+
+    agents[5].read(held_line);
+    wait_idle(100, {"read before the stall ", when});
+    agents[5].ack_hold = 1;
+    invalidations_before = agents[5].invalidations;
+    agents[0].store(held_line, 32'h0bad_cafe, 4'hf);
+    while (agents[5].invalidations == invalidations_before) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 50)
+        fail($sformatf("bench: the store that stalls bank 3 %s sent no invalidation", when));
+    end
+    agents[1].read(held_line);
+    for (int c = 0; c < CORES; c++) begin
+      agents[c].max_outstanding = 8;
+      for (int i = 0; i < 6; i++) begin
+        target = word(3, 130 + c * 6 + i, c, i % 2);
+        if (i % 2 == 0)
+          agents[c].read(target);
+        else
+          agents[c].store(target, 32'h7100_0000 | 32'(c << 8) | 32'(i), 4'hf);
+      end
+    end
+    wait_cycles(40);
+    for (int c = 0; c < CORES; c++)
+      if (core_req_ready[c])
+        fail($sformatf("bench: core %0d port is not full before the reset %s", c, when));
+
+    assert_main_reset();
+    wait_cycles(length - 1);
+    release_main_reset();
+    wait_open();
+    for (int c = 0; c < CORES; c++) begin
+      agents[c].ack_hold = 0;
+      agents[c].max_outstanding = 4;
+    end
+
+    // Nothing taken before the reset is answered or written after it
+    for (int waited_open = 0; waited_open < 100; waited_open++) begin
+      @(posedge clk);
+      for (int c = 0; c < CORES; c++)
+        if (core_rsp_valid[c] || core_inv_valid[c])
+          fail($sformatf("core %0d: response or invalidation %s with no request after it", c, when));
+    end
+    for (int c = 0; c < CORES; c++)
+      for (int i = 1; i < 6; i += 2)
+        expect_read((c + 1) % CORES, word(3, 130 + c * 6 + i, c, i % 2), 32'h0,
+                    $sformatf("core %0d store held in its port %s", c, when));
+    expect_read(2, held_line, 32'h0, {"stalled store ", when});
+  endtask
+
   task automatic test_main_reset();
     logic [31:0] data;
     bit error;
@@ -1871,6 +1961,10 @@ module apurimac_l2_tb;
     wait_idle(100, "store to a line shared before the main reset");
     if (total_invalidations() != previous)
       fail("a store to a line shared before the main reset sent an invalidation");
+
+    // Requests kept in full ports through a main reset
+    held_requests_at_reset(4);
+    held_requests_at_reset(1);
 
     // A transfer that starts inside a main reset ends with pslverr and has no effect
     assert_main_reset();
