@@ -109,8 +109,9 @@ through the response crossbar.
    * - Core port
      - 6
      - Registers the request into a two-entry skid buffer, decodes its bank
-       and records its arrival order for the crossbar. Drives the registered
-       response, invalidation and acknowledge channels.
+       and sends it to its queue in the request crossbar while it holds a
+       credit. Drives the registered response, invalidation and acknowledge
+       channels.
    * - Fabric port
      - 1
      - AXI4 slave with 64-bit data and 4-bit IDs. Splits bursts into 64-bit
@@ -120,9 +121,9 @@ through the response crossbar.
        invalidations are acknowledged.
    * - Request crossbar
      - 1
-     - Per bank, picks the oldest of the seven port heads that target it (an
-       age matrix, ties to the lower port number) and writes it into a
-       four-entry bank queue.
+     - Holds a three-entry queue for each port. Per bank, picks the oldest of
+       the seven queue fronts that target it (an age matrix, ties to the
+       lower port number) and writes it into a four-entry bank queue.
    * - Bank
      - 4
      - Queue, lookup stage, two SRAM wrappers, ECC encode and correct,
@@ -132,7 +133,8 @@ through the response crossbar.
    * - Response crossbar
      - 1
      - Per core, picks among the four banks for 8-beat bursts and store
-       acknowledges, and among the banks' invalidations (round robin). Routes
+       acknowledges and registers the pick, and sends the banks'
+       invalidations (round robin) and store acknowledges on credit. Routes
        acknowledges back to the bank named in ``ack_id``.
    * - Control
      - 1
@@ -203,14 +205,16 @@ added.
 
 Both crossbars keep their choices beside the units they serve. Each port sends
 its requests to a three-entry queue of its own in the request crossbar, which
-sits in the middle of the north strip beside the bank queues. The port may send
+sits in a row of the north strip between the port rows and the bank queues. The port may send
 while it holds a credit, and the crossbar returns a credit as a registered
 pulse when a request leaves the queue for a bank. Three credits cover the
 three cycles from a send to the returned credit, so a port can send in every
 cycle. The request thus crosses the core from the port's register straight
 into the queue, and the choice reads only registers beside it. The response
 crossbar sits in the middle of the south strip, beside the response buffers,
-and registers each core's pick before the pick crosses to the port.
+and registers each core's pick before the pick crosses to the port. Store
+acknowledges are captured beside the bank, which keeps its own copy of which
+cores' acknowledge registers are full.
 Invalidations are chosen in the north strip beside the pending tables and sent
 to the port's two-entry buffer on credit in the same way.
 

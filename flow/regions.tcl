@@ -16,8 +16,8 @@ set units {
                   u_response_crossbar[./]response_* u_response_crossbar[./]fabric_beat_*}
 }
 
-# The crossbars sit in a box at the middle of each strip, from the middle of bank 0 to the middle
-# of bank 3, so that no bank is far from the choice that serves it. They are packed a little
+# The crossbars sit in a box in each strip, between the port rows and the banks, so that no bank
+# is far from the choice that serves it. They are packed a little
 # tighter than the rest, because the strips are short of room. Their stage registers sit with
 # the choice, so that the wire to the port starts at a register, and the acknowledge registers
 # join no unit. A port's credit count sits with the port, because the port
@@ -286,10 +286,17 @@ foreach core_index {0 1 2 3 4 5} {
 # Each is a box at the middle of its strip, just inside the port regions, with a gap on
 # either side for the logic that joins no unit.
 set gap [um 2.16]
-set x1 [expr { ([[dict get $banks 0 lo] xMax] + [[dict get $banks 0 hi] xMin]) / 2 }]
-set x2 [expr { ([[dict get $banks 3 lo] xMax] + [[dict get $banks 3 hi] xMin]) / 2 }]
 set crossbar_depth [dict create]
 foreach strip {north south} {
+  # The north strip also holds the banks' directories, so its box spans the whole strip, out
+  # to the free rows east of bank 3, to keep every bank's part of the strip under 60%.
+  if { $strip == "north" } {
+    set x1 $west_edge
+    set x2 [expr { [$core xMax] - $margin }]
+  } else {
+    set x1 [expr { ([[dict get $banks 0 lo] xMax] + [[dict get $banks 0 hi] xMin]) / 2 }]
+    set x2 [expr { ([[dict get $banks 3 lo] xMax] + [[dict get $banks 3 hi] xMin]) / 2 }]
+  }
   set unit xbar_$strip
   set area [dict get $unit_area $unit]
   set depth [expr { max(round($area / $crossbar_fill / ($x2 - $x1)), [um 2.16]) }]

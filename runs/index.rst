@@ -79,3 +79,13 @@ beside this table.
      - 1.68% of tiles at global placement
      - not routed
      - 58.2%
+   * - ``r08_ring_queues.rst`` (run 7 stopped, see there)
+     - detailed placement, setup repaired
+     - 100,499
+     - 136,297
+     - -250
+     - -87
+     - -2.3
+     - 1.63% of tiles at global placement
+     - not routed
+     - 58.2%
