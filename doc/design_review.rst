@@ -122,8 +122,9 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
      - The budget is 859 ps within a clock branch and about 800 ps between
        branches.
      - SS timing of the placement runs (runs/), with scan flops, clock gates,
-       derates and uncertainty; placed timing misses by about two periods
-       (run 3), for reasons of wire rather than register overhead
+       derates and uncertainty; placed timing missed by about two periods in
+       run 3, for reasons of wire rather than register overhead (R19), and
+       is within 15 ps after setup repair in run 10
    * - R12
      - Behind a hand-built trunk the tree builder does not balance the 64
        gated directory branches against the ungated leaves, and the skew
@@ -230,4 +231,5 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
        register of its own.
      - ``+test=latency`` (FIGURE 8 for the cores, 8 for the fabric),
        ``+test=pending_full`` (the port's nine requests for a stalled bank),
-       the placed timing of run 4
+       the placed timing of runs 4 to 10 (-455 ps in run 4, -15 ps in run
+       10)

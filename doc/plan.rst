@@ -457,6 +457,12 @@ band plus half of each strip), 460 um or about 280 ps. That is a third of the
 stage, so these paths are placed in the port and response stages, which carry
 little logic. If placement shows otherwise, the one extra stage goes there.
 
+Placement did show otherwise. After repair a long wire cost about 120 ps per
+100 um with BUFx3 repeaters every 33 um, and up to 240 ps where repair chose
+BUFx2 every 11 um (run 3), so a crossing of the core takes most of a cycle.
+Every long wire therefore starts at a register and ends at a register's input
+logic, and the response crossing took the extra stage (R19).
+
 Ports
 ~~~~~
 

@@ -89,3 +89,23 @@ beside this table.
      - 1.63% of tiles at global placement
      - not routed
      - 58.2%
+   * - ``r09_entry_writes.rst``
+     - detailed placement, setup repaired
+     - 100,034
+     - 136,487
+     - -38
+     - -0.56
+     - -2.7
+     - 1.93% of tiles at global placement
+     - not routed
+     - 58.3%
+   * - ``r10_full_width_box.rst``
+     - detailed placement, setup repaired
+     - 100,034
+     - 136,465
+     - -15
+     - -0.09
+     - -2.2
+     - 1.71% of tiles at global placement
+     - not routed
+     - 58.4%

@@ -13,35 +13,32 @@ OpenROAD-flow-scripts and our own hooks.
 
 ![Placed layout](runs/layout.png)
 
-The picture is the placed design of run 3 (`flow/layout_picture.py`):
+The picture is the placed design of run 10 (`flow/layout_picture.py`):
 macros dark grey, directories red, queue, lookup and pending tables orange,
 read path green, response buffers blue, core ports magenta, fabric port and
 control cyan, crossbars olive.
 
-**Status: not signed off.** The design has been synthesized and placed. The
-clock tree, routing, GDS and a full `signoff run` are not done yet, and
-placed timing misses the period by about two periods, because the request and
-response crossbars read all four banks or all seven ports in one cycle across
-the macro band (runs/r03_free_crossbar_gates.rst). The open items are listed
-in `signoff/pending`.
+**Status: not signed off.** The design has been synthesized and placed, and
+placed timing at the slow corner is within 5% of the period after setup
+repair (run 10). The clock tree, routing, GDS and a full `signoff run` are
+not done yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | WNS -2251 ps, TNS -2273 ns after detailed placement | run 3 |
-| Uncontended read latency | at most 8 cycles | 7 | bench `test=latency` |
-| Sustained bank accesses per 1000 cycles | at least 3000 | 3271 | bench `test=workload` |
-| Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 92,593 | run 1 synthesis |
-| Starting utilization | 54% | 54% at the floorplan, 60.1% after repair | run 3 |
+| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | WNS -15 ps, TNS -0.09 ns after setup repair and detailed placement (ideal clocks) | run 10 |
+| Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency` |
+| Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload` |
+| Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 10 synthesis |
+| Starting utilization | 54% | 54% at the floorplan, 58.4% after repair | run 10 |
 | Line and branch coverage | 90% | passes | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | passes | signoff mutants |
-| Setup and hold at SS and FF, all modes | no violation | not measured | |
+| Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
+| Setup and hold at SS and FF, all modes | no violation | not measured on a routed layout | |
 | Insertion delay, skew | 350 ps, 80 ps | not measured | |
 | Clock trunk wire on M6/M7 | at least 95% | not measured | |
-| SLVT share of instances | at most 25% | not measured after repair | |
-| Fabric read, first R beat after AR | 8 cycles | 9 | testbench trace, listed in signoff/pending |
-| Transition, data and clock | 100 ps, 60 ps | not measured after repair | |
+| SLVT share of instances | at most 25% | 3.42% of logic cells after placement repair | run 10, `tests/check_electrical.py` |
+| Transition, data and clock | 100 ps, 60 ps | not measured on a routed layout | |
 | Static IR drop per rail | 3% | not measured | |
 
 Figures that rest on the SRAM macro's timing, which has only a typical
@@ -64,8 +61,10 @@ installs rumur from Debian for the protocol models.
 | `make model` | the Murphi protocol models, outside CI |
 | `make views`, `make signoff` | hand-off views in build/views, and the full sign-off run with the project's own checks |
 
-The stages from `cts` on, `views` and `signoff` call the flow's stock steps
-and have not been run on this design yet, since placed timing is not closed.
+The clock tree step (`make cts`, with the hooks in `flow/clock.mk`) has been
+tried on two placements outside the main flow, where it gave about 326 ps of
+insertion and 47 ps of skew at SS. `route`, `finish`, `views` and `signoff`
+have not been run on this design yet.
 
 ## Own checks
 
@@ -77,11 +76,14 @@ input.
 | `tests/four_state_reset.sh` | no control output unknown after reset, in Icarus, with a store to every directory clock-gate group | a stand-in with one register's reset removed, and the RTL before its AXI response fields were reset |
 | `tests/check_flow.py` | no tool error, no constraint that matches nothing, macros legal, every supply pin on its net | a placed database whose port buffers were not connected to the supplies (2,422 pins) |
 | `tests/check_floorplan.py` | utilization, keep-outs, pin sides, macro orientation and band, density per channel and strip, routing layers, nine scan chains | a DEF with one SRAM turned and one pin moved to the wrong edge |
+| `tests/scan_shift.sh` | a shift through each of the nine chains on the netlist of a placed or final database, in Verilator, with the chains' inversions counted | the same netlist with the middle flop of one chain bypassed (chain 3, and the `pclk` chain 8) |
+| `tests/check_electrical.py` | SLVT share of the logic cells and of all standard cells, at most 25% | the run 3 placement with the limit tightened to 4%, and a DEF with two SLVT cells of six |
 | `model/apurimac_l2.py check` | the reference model against outcomes typed in from the specification | a copy with the partial-store poisoning changed |
-
-Not written yet: the scan shift simulation, and the scripts for insertion
-delay, skew, trunk share, SLVT share, transition and hold at FF, which need
-the clock tree.
+| `tests/check_clock.tcl` | insertion delay and skew over every register and SRAM clock pin, and clock transition, at SS and FF each in its own session; on a routed database also the trunk's share of M6 and M7 | limits tightened (insertion 300 ps, skew 40 ps, transition 50 ps), a copy with one SRAM clock pin off its leaf, routed mode on an unrouted database, and the trunk share required at 96% against 95.2% |
+Transition at the automotive limits and hold at FF have no script of their
+own: `signoff` checks both in every mode and corner (its `electrical` and
+`slack` checks, with the limits of the constraints), and the project writes
+no copy of its checks.
 
 The main documents are in `doc/`: the plan (`plan.rst`), the interface
 specification (`interface.rst`), the protocol models (`protocol.rst`), the
