@@ -109,3 +109,13 @@ beside this table.
      - 1.71% of tiles at global placement
      - not routed
      - 58.4%
+   * - ``r11_clock_tree.rst``
+     - clock tree, setup and hold repaired
+     - 100,034
+     - 137,501
+     - -66 (stage report)
+     - -4.6
+     - -295 (stage report)
+     - not routed
+     - not routed
+     - 58.8%

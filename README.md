@@ -20,8 +20,8 @@ control cyan, crossbars olive.
 
 **Status: not signed off.** The design has been synthesized and placed, and
 placed timing at the slow corner is within 5% of the period after setup
-repair (run 10). The clock tree, routing, GDS and a full `signoff run` are
-not done yet. The open items are listed in `signoff/pending`.
+repair (run 10). The clock tree has been built once (run 11). Routing, GDS
+and a full `signoff run` are not done yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ not done yet. The open items are listed in `signoff/pending`.
 | Line and branch coverage | 90% | passes | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
 | Setup and hold at SS and FF, all modes | no violation | not measured on a routed layout | |
-| Insertion delay, skew | 350 ps, 80 ps | not measured | |
+| Insertion delay, skew | 350 ps, 80 ps | 335.5 ps and 51.0 ps at SS, 218.2 ps and 36.4 ps at FF, placement parasitics | run 11, `tests/check_clock.tcl` |
 | Clock trunk wire on M6/M7 | at least 95% | not measured | |
 | SLVT share of instances | at most 25% | 3.42% of logic cells after placement repair | run 10, `tests/check_electrical.py` |
 | Transition, data and clock | 100 ps, 60 ps | not measured on a routed layout | |
@@ -61,10 +61,9 @@ installs rumur from Debian for the protocol models.
 | `make model` | the Murphi protocol models, outside CI |
 | `make views`, `make signoff` | hand-off views in build/views, and the full sign-off run with the project's own checks |
 
-The clock tree step (`make cts`, with the hooks in `flow/clock.mk`) has been
-tried on two placements outside the main flow, where it gave about 326 ps of
-insertion and 47 ps of skew at SS. `route`, `finish`, `views` and `signoff`
-have not been run on this design yet.
+`make cts` (with the hooks in `flow/clock.mk`) has been run once, on the
+placement of run 10 (run 11). `route`, `finish`, `views` and `signoff` have
+not been run on this design yet.
 
 ## Own checks
 
