@@ -132,8 +132,9 @@ the pipeline model are the Murphi models described in doc/protocol.rst.
      - serious
      - Every clock gate sits at one level of the tree, and ungated leaves
        get the same number of stages.
-     - the skew script after clock tree synthesis, at SS and FF (not yet
-       written or run, since the tree is not built yet)
+     - ``tests/check_clock.tcl`` after the clock tree, at SS and FF (run 11:
+       every register and SRAM clock pin nine cells from the port, every
+       clock gate eight, skew 51.0 ps at SS and 36.4 ps at FF)
    * - R13
      - Feeding the mesh along every M9 strap shows under 1% drop whatever
        the grid, so the IR check proves nothing.

@@ -116,6 +116,6 @@ beside this table.
      - -66 (stage report)
      - -4.6
      - -295 (stage report)
-     - not routed
+     - not routed (run 10's placement)
      - not routed
      - 58.8%
