@@ -13,10 +13,18 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CO
 STAGE := python3 flow/stage.py
 
 RTL := rtl/*.sv
-FLOW_INPUTS := flow/*.mk flow/*.tcl flow/*.py constraints/*.sdc
+# Each stage is keyed on the files that its own steps read, so that a change to a later stage's
+# settings or hooks redoes only that stage and the ones after it
+FLOORPLAN_INPUTS := flow/config.mk flow/physical.mk flow/core_size.tcl flow/macro_place.tcl flow/pin_place.tcl \
+  flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl constraints/*.sdc
+PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/regions.tcl flow/release_regions.tcl flow/place_repair.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(PLACE_INPUTS) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl
+ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl
+FINISH_INPUTS := $(ECO_INPUTS) flow/final_report.tcl
 SIGNOFF := signoff/apurimac_l2.toml
 
-.PHONY: all setup synth floorplan place global_place cts route finish views signoff test ci model clean
+.PHONY: all setup synth floorplan place global_place cts route eco finish views signoff test ci model clean
 
 all: finish
 
@@ -32,28 +40,37 @@ synth: setup
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: synth
-	$(STAGE) floorplan --after synth --inputs $(FLOW_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- \
+	$(STAGE) floorplan --after synth --inputs $(FLOORPLAN_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- \
 	  $(ORFS) do-floorplan
 
 place: floorplan
-	$(STAGE) place --after floorplan --inputs $(FLOW_INPUTS) --outputs $(RESULTS)/3_place.odb -- \
+	$(STAGE) place --after floorplan --inputs $(PLACE_INPUTS) --outputs $(RESULTS)/3_place.odb -- \
 	  $(ORFS) do-place
 
 # Global placement only, for CI
 global_place: floorplan
-	$(STAGE) global_place --after floorplan --inputs $(FLOW_INPUTS) --outputs $(RESULTS)/3_3_place_gp.odb -- \
+	$(STAGE) global_place --after floorplan --inputs $(PLACE_INPUTS) --outputs $(RESULTS)/3_3_place_gp.odb -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 cts: place
-	$(STAGE) cts --after place --inputs $(FLOW_INPUTS) --outputs $(RESULTS)/4_cts.odb -- \
+	$(STAGE) cts --after place --inputs $(CTS_INPUTS) --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts
 
+# Global and detailed routing, without fill cells
 route: cts
-	$(STAGE) route --after cts --inputs $(FLOW_INPUTS) --outputs $(RESULTS)/5_route.odb -- \
-	  $(ORFS) do-route
+	$(STAGE) route --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_2_route.odb -- \
+	  $(ORFS) do-5_1_grt do-5_2_route
 
-finish: route
-	$(STAGE) finish --after route --inputs $(FLOW_INPUTS) --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
+# Timing ECO on the routed database, then fill cells; writes 5_route.odb for the finish. The
+# stock run target does not pass the tool's exit code on, so the old outputs go first and a
+# failed ECO leaves none.
+eco: route
+	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
+	  bash -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco'
+
+finish: eco
+	$(STAGE) finish --after eco --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views from the final database

@@ -309,6 +309,21 @@ The estimate is replaced by the measured cell area at RTL freeze. Note that
 the macros take 42% of the core, so the standard-cell rows outside them are
 filled to only about 20%.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 90ca7f8, the last commit that changed ``rtl/``.
+Later RTL changes need a reason from a report, a review or a failing test.
+Synthesis of the frozen RTL (run 12) measures 15,335.1 um2 of cells, with the
+21,415 flops counted as ``SDFH`` scan flops, and 27,095.8 um2 of macros. At
+54% the core is a near square of 280.368 x 280.800 um (53.9%, with the width
+on whole 0.432 um steps and the height on whole 2.16 um steps), and with the
+2.16 um margin the die is 284.688 x 285.120 um, or 81,170 um2.
+``flow/physical.mk`` fixes ``CORE_AREA`` and ``DIE_AREA`` to these values.
+The measured cell area is twice the estimate above, because synthesis gave
+about 100,000 cells rather than 50,000 (see the size table), so the core is
+280 um wide rather than 253 um and the strips are about 57 um high.
+
 Macro band and strips
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -60,6 +60,9 @@ include $(PROJECT_ROOT)/flow/physical.mk
 # Clock tree
 include $(PROJECT_ROOT)/flow/clock.mk
 
+# Routing and the ECO after it
+include $(PROJECT_ROOT)/flow/route.mk
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
 

@@ -1,10 +1,14 @@
 PHYSICAL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # Floorplan
-# Until RTL freeze the outline comes from the synthesized netlist (core_size.tcl). Setting
-# DIE_AREA and CORE_AREA here fixes it.
+# The outline is fixed at RTL freeze. core_size.tcl computed it from the frozen netlist at 54%
+# starting utilization (15,335.1 um2 of cells with scan flops and 27,095.8 um2 of macros, a core
+# of 280.368 x 280.800 um at 53.9%), and now only prints it. Without DIE_AREA and CORE_AREA it
+# computes the outline again from CORE_START_UTILIZATION.
 export CORE_START_UTILIZATION = 54
 export DIE_MARGIN = 2.16
+export CORE_AREA = 2.160 2.160 282.528 282.960
+export DIE_AREA = 0.000 0.000 284.688 285.120
 export PRE_FLOORPLAN_TCL = $(PHYSICAL_DIR)core_size.tcl
 
 # SRAM band

@@ -29,7 +29,7 @@ verdict() {
 }
 
 signoff_function() {
-  signoff run signoff/apurimac_l2.toml -j "$CORES" --only lock,design,bench,mutants \
+  signoff run signoff/apurimac_l2.toml -j "$CORES" --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function 2>&1 | tee build/ci/function.log
   verdict build/ci/function.log
 }
@@ -60,7 +60,7 @@ mkdir -p build/ci
 rm -f build/ci/3_3_legal.odb
 step "reference model" python3 model/apurimac_l2.py check
 step "four-state reset simulation" bash tests/four_state_reset.sh
-step "signoff lock, design, bench, mutants" signoff_function
+step "signoff lock, design, bench, coverage, mutants" signoff_function
 step "flow through global placement" flow_to_global_place
 step "flow messages" flow_messages
 step "signoff early" signoff_early

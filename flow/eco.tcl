@@ -1,0 +1,97 @@
+# Timing ECO on the routed database, then fill cells
+# Reads 5_2_route.odb, extracts its parasitics, and repairs the setup and hold misses that are
+# left with the constraints as sign-off reads them. Only the nets whose pins changed or moved are
+# routed again. Fill cells follow, and 5_route.odb is written for the finish. Where nothing
+# misses, the database passes through with fill cells only.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+
+# Constraints with the built tree, read again as in the clock tree stage
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+
+# Parasitics of the routed wires
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc eco_report {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set tns [sta::total_negative_slack_cmd max]
+  puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup $tns $hold]
+  return [list $setup $hold]
+}
+
+eco_extract 5_3_eco_before
+lassign [eco_report "routed"] setup hold
+
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: no setup or hold miss, nothing to repair"
+} else {
+  # Cells and places before the repair, to find the nets that need new wires
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # Nets on new, resized or moved cells lose their wires and are routed again
+  set nets [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set rerouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: $changed cells new, resized or moved; wires of $rerouted nets removed"
+  global_route -end_incremental
+
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after the ECO"
+  }
+  eco_extract 5_3_eco_after
+  eco_report "after the ECO"
+}
+
+# Fill cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,16 @@
+ROUTE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Global routing
+# The hook states the routing layers again, clock trunk included, ahead of the router, so that
+# the route does not rest on what earlier stages left in the database.
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# The kit's technology LEF has no antenna rules, so the router's antenna passes find nothing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Timing ECO on the routed database (flow/eco.tcl): repair margins in ps against extracted
+# parasitics, with the same derates and budgets as sign-off.
+export ECO_SETUP_MARGIN ?= 15
+export ECO_HOLD_MARGIN ?= 15
