@@ -1,9 +1,11 @@
 # Timing ECO on the routed database, then fill cells
-# Reads 5_2_route.odb, extracts its parasitics, and repairs the setup and hold misses that are
-# left with the constraints as sign-off reads them. Only the nets whose pins changed or moved are
-# routed again. Fill cells follow, and 5_route.odb is written for the finish. Where nothing
-# misses, the database passes through with fill cells only.
+# Reads 5_2_route.odb with the parasitics extracted from it, and repairs the setup and hold
+# misses that are left with the constraints as sign-off reads them. Cells that were there before
+# stay where they are, and only the nets whose pins changed or moved are routed again. Fill cells
+# follow, and 5_route.odb is written for the finish. Where nothing misses, the database passes
+# through with fill cells only.
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
@@ -14,13 +16,10 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
-# Parasitics of the routed wires
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
+# Parasitics of the routed wires, extracted in a session of their own (eco_extract.tcl)
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef $::env(RESULTS_DIR)/5_3_eco.spef
 
 proc eco_report {label} {
   set setup [sta::worst_slack_cmd max]
@@ -30,8 +29,7 @@ proc eco_report {label} {
   return [list $setup $hold]
 }
 
-eco_extract 5_3_eco_before
-lassign [eco_report "routed"] setup hold
+lassign [eco_report "routed, extracted"] setup hold
 
 if {$setup >= 0 && $hold >= 0} {
   puts "eco: no setup or hold miss, nothing to repair"
@@ -46,8 +44,24 @@ if {$setup >= 0 && $hold >= 0} {
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+
+  # Only new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Nets on new, resized or moved cells lose their wires and are routed again
@@ -84,8 +98,7 @@ if {$setup >= 0 && $hold >= 0} {
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets after the ECO"
   }
-  eco_extract 5_3_eco_after
-  eco_report "after the ECO"
+  # Slack after the ECO is read in the final report, from a new extraction
 }
 
 # Fill cells

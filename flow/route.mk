@@ -12,5 +12,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Timing ECO on the routed database (flow/eco.tcl): repair margins in ps against extracted
 # parasitics, with the same derates and budgets as sign-off.
-export ECO_SETUP_MARGIN ?= 15
-export ECO_HOLD_MARGIN ?= 15
+export ECO_SETUP_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 10

@@ -1,4 +1,4 @@
-include = "signoff/apurimac_l2.limits.toml"
+include = ["signoff/apurimac_l2.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
