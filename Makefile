@@ -83,11 +83,7 @@ views: finish
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: finish
 	signoff run $(SIGNOFF) -j $(NUM_CORES) 2>&1 | tee build/signoff.log
-	bash tests/four_state_reset.sh
-	python3 tests/check_floorplan.py $(RESULTS)/6_final.odb
-	bash tests/scan_shift.sh --odb $(RESULTS)/6_final.odb
-	python3 tests/check_electrical.py $(RESULTS)/6_final.odb
-	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_STAGE=routed openroad -no_splash -exit tests/check_clock.tcl
+	NUM_CORES=$(NUM_CORES) bash tests/own_checks.sh 2>&1 | tee build/own_checks.log; [ "$${PIPESTATUS[0]}" -eq 0 ]
 
 # Protocol models, outside CI
 include model/murphi/model.mk

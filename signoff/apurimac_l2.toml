@@ -32,12 +32,6 @@ modes = ["func"]
 reason = "each reset pin feeds only the first stage of its own two-flop synchronizer (l2_reset_sync), whose flops have no reset"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode the first stage of each reset synchronizer is a scan flop, whose scan multiplexer sits between the pin and the flop; the structure is judged in func mode, and the scan shift simulation runs with both resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_control.request", "u_control.acknowledge", "u_control.refuse"]
 reason = "four-phase APB handshake: the request crosses from pclk to clk, the acknowledge and the refusal from clk to pclk, each through a two-flop synchronizer (l2_sync)"
@@ -46,3 +40,14 @@ reason = "four-phase APB handshake: the request crosses from pclk to clk, the ac
 scheme = "qualified"
 from = ["u_control.request_address*", "u_control.request_write", "u_control.request_wdata*", "u_control.read_data*", "u_control.read_error"]
 reason = "held by the handshake: the APB side loads the address, write flag and write data before it raises the request and keeps them until the acknowledge or refusal has fallen, and the clk side loads the read data and error only when it raises the acknowledge; each is taken only under a synchronized request or acknowledge"
+
+# Ports that the specification leaves unused (doc/interface.rst, APB port and fabric port)
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "every APB transfer has wait states, so psel alone marks its start and penable is not needed; no writable register has a field in these write data bits"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[28]", "apb_prdata[29]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "no register has a field in these read data bits, which read as zero; the fabric port answers OKAY or SLVERR only, since exclusive accesses are not supported"
