@@ -51,3 +51,13 @@ reason = "every APB transfer has wait states, so psel alone marks its start and 
 what = "constant_output"
 names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[28]", "apb_prdata[29]", "axi_bresp[0]", "axi_rresp[0]"]
 reason = "no register has a field in these read data bits, which read as zero; the fabric port answers OKAY or SLVERR only, since exclusive accesses are not supported"
+
+# Registers that synthesis merged or recoded, found by signoff's rtl check as registers of the
+# RTL with no partner in the netlist (what they feed rests on its random runs)
+[[retimed]]
+registers = ["u_request_crossbar.g_queue*.entry*", "u_request_crossbar.g_queue*.read_pointer", "u_request_crossbar.g_queue*.count", "inv_ack_entry", "inv_push_id", "u_bank*.array.store_array", "u_bank*.lookup.reserved", "response_valid", "response_last", "response_error", "u_bank*.pending.valid", "u_control.read_data", "u_bank*.queue.write_index", "u_bank*.queue.ring_count", "u_bank*.array.array_check", "apb_prdata", "u_bank*.lookup.previous_word"]
+reason = "synthesis merges registers that always hold equal values: the two halves of a core store's write data in every request queue entry (the core port sends its 32-bit data twice), read data bits 20 and 21 of the ID register, and copies of queue counters, pointers and valid bits"
+
+[[retimed]]
+registers = ["u_response_crossbar.g_core*.lock_source"]
+reason = "Yosys's FSM pass recodes each core's three-bit lock source of the response choice as one-hot, and names the new bits lock_source[0] to [7], so they must not be paired with the RTL's bits by name"
