@@ -22,9 +22,10 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
 read_spef $::env(RESULTS_DIR)/5_3_eco.spef
 
 proc eco_report {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set tns [sta::total_negative_slack_cmd max]
+  # The timer gives seconds
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup $tns $hold]
   return [list $setup $hold]
 }
@@ -40,6 +41,12 @@ if {$setup >= 0 && $hold >= 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
+  # The repair estimates the nets that it makes or changes along global routes of this session,
+  # and the router follows its changes; every other net keeps the extracted parasitics, which
+  # are read again over the estimate.
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  read_spef $::env(RESULTS_DIR)/5_3_eco.spef
   global_route -start_incremental
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -91,6 +98,13 @@ if {$setup >= 0 && $hold >= 0} {
   }
   puts "eco: $changed cells new, resized or moved; wires of $rerouted nets removed"
   global_route -end_incremental
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
+  }
+  puts "eco: $unwired nets to route"
 
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \

@@ -56,14 +56,18 @@ installs rumur from Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing (`tests/ci.sh`): reference model, four-state reset simulation, `signoff run --only lock,design,bench,mutants`, the flow through global placement, its messages, `signoff run --early`, and the floorplan and scan check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages; each is redone only when the content of its inputs changes |
+| `make test` | the checks of every landing (`tests/ci.sh`): reference model, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, its messages, `signoff run --early`, and the floorplan and scan check |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages; each is redone only when the content of the files that its own steps read changes, or an earlier stage was redone |
 | `make model` | the Murphi protocol models, outside CI |
-| `make views`, `make signoff` | hand-off views in build/views, and the full sign-off run with the project's own checks |
+| `make views`, `make signoff` | hand-off views in build/views, and the whole build to GDS with `signoff run` and the project's own checks (`tests/own_checks.sh`) |
 
-`make cts` (with the hooks in `flow/clock.mk`) has been run once, on the
-placement of run 10 (run 11). `route`, `finish`, `views` and `signoff` have
-not been run on this design yet.
+`make route` runs global and detailed routing, with the clock trunk held on
+M6 and M7 by `flow/route_layers.tcl`. `make eco` is the timing ECO on the
+routed database (`flow/eco.tcl`): it extracts the routed wires in a session
+of its own, repairs the setup and hold misses that are left, with the cells
+placed before it locked, routes again only the nets whose pins changed or
+moved, and places the fill cells. The kit's platform has no metal fill
+rules, so the GDS has fill cells but no metal fill.
 
 ## Own checks
 
@@ -78,6 +82,7 @@ input.
 | `tests/scan_shift.sh` | a shift through each of the nine chains on the netlist of a placed or final database, in Verilator, with the chains' inversions counted | the same netlist with the middle flop of one chain bypassed (chain 3, and the `pclk` chain 8) |
 | `tests/check_electrical.py` | SLVT share of the logic cells and of all standard cells, at most 25% | the run 3 placement with the limit tightened to 4%, and a DEF with two SLVT cells of six |
 | `model/apurimac_l2.py check` | the reference model against outcomes typed in from the specification | a copy with the partial-store poisoning changed |
+| `tests/own_checks.sh` | runs every check of this table that reads the final layout, and the floorplan check on a legal copy of the global placement, for `make signoff`; fails if any of them fails | a checkout with no layout (five of six steps failed, and the script exited 1) |
 | `tests/check_clock.tcl` | insertion delay and skew over every register and SRAM clock pin, and clock transition, at SS and FF each in its own session; on a routed database also the trunk's share of M6 and M7 | limits tightened (insertion 300 ps, skew 40 ps, transition 50 ps), a copy with one SRAM clock pin off its leaf, routed mode on an unrouted database, and the trunk share required at 96% against 95.2% |
 Transition at the automotive limits and hold at FF have no script of their
 own: `signoff` checks both in every mode and corner (its `electrical` and
