@@ -19,12 +19,12 @@ FLOORPLAN_INPUTS := flow/config.mk flow/physical.mk flow/core_size.tcl flow/macr
   flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl constraints/*.sdc
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/regions.tcl flow/release_regions.tcl flow/place_repair.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(PLACE_INPUTS) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl
-ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl
+ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
 ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_extract.tcl
 FINISH_INPUTS := $(ECO_INPUTS) flow/final_report.tcl
 SIGNOFF := signoff/apurimac_l2.toml
 
-.PHONY: all setup synth floorplan place global_place cts route eco finish views signoff test ci model clean
+.PHONY: all setup synth floorplan place global_place cts grt route eco finish views signoff test ci model clean
 
 all: finish
 
@@ -56,10 +56,15 @@ cts: place
 	$(STAGE) cts --after place --inputs $(CTS_INPUTS) --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts
 
-# Global and detailed routing, without fill cells
-route: cts
-	$(STAGE) route --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_2_route.odb -- \
-	  $(ORFS) do-5_1_grt do-5_2_route
+# Global routing with the repair on its routes, then detailed routing without fill cells; two
+# stages, so that a detailed route that is stopped starts again from the global route
+grt: cts
+	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_1_grt.odb -- \
+	  $(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_2_route.odb -- \
+	  $(ORFS) do-5_2_route
 
 # Timing ECO on the routed database, then fill cells; writes 5_route.odb for the finish. The
 # stock run target does not pass the tool's exit code on, so the old outputs go first and a

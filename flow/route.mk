@@ -6,6 +6,11 @@ ROUTE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
+# Repair on global routes, then a full route again (route_repair.tcl) in place of the stock
+# repair, whose incremental route ended in congestion in run 13
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)route_repair.tcl
+
 # The kit's technology LEF has no antenna rules, so the router's antenna passes find nothing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

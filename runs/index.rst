@@ -119,3 +119,13 @@ beside this table.
      - not routed (run 10's placement)
      - not routed
      - 58.8%
+   * - ``r12_frozen_outline_clock_tree.rst``
+     - clock tree, setup and hold repaired (repeats runs 10 and 11 on the frozen RTL)
+     - 100,034
+     - 138,632 (every instance of 4_cts.odb)
+     - +0.05 (in the tree stage), -30.4 (fresh session, default clock wire estimate)
+     - -1.94 (fresh session)
+     - +0.001 (in the tree stage), -46.4 (fresh session)
+     - not routed
+     - not routed
+     - 59%

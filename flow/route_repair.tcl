@@ -1,0 +1,16 @@
+# Timing repair on global routes, with the whole design routed again after it
+# The stock step repairs and then routes only the changed nets again. In run 13 that
+# incremental route ended in congestion (GRT-0116) after about 1,400 new and resized cells,
+# where the full route before it had no overflow, and the stage was lost. The repair runs here
+# instead (SKIP_INCREMENTAL_REPAIR = 1), and a full route follows it.
+
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper
+detailed_placement
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_guides $::env(RESULTS_DIR)/route.guide
