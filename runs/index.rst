@@ -129,3 +129,13 @@ beside this table.
      - not routed
      - not routed
      - 59%
+   * - ``r13_first_route.rst``
+     - global route; stage lost at the incremental route after repair (GRT-0116)
+     - 100,034
+     - 
+     - +0.155 after repair on global routes
+     - 
+     - 
+     - 0 at the first global route; congestion after the incremental route
+     - not routed
+     - 

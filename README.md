@@ -18,25 +18,29 @@ macros dark grey, directories red, queue, lookup and pending tables orange,
 read path green, response buffers blue, core ports magenta, fabric port and
 control cyan, crossbars olive.
 
-**Status: not signed off.** The design has been synthesized and placed, and
-placed timing at the slow corner is within 5% of the period after setup
-repair (run 10). The clock tree has been built once (run 11). Routing, GDS
-and a full `signoff run` are not done yet. The open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 90ca7f8 and the
+outline is fixed (die 284.688 x 285.120 um, 81,170 um2; doc/plan.rst, RTL
+freeze). The design has been synthesized, placed with timing within 5% of
+the period, and given its clock tree (runs 10 to 12). The first global route
+had no overflow with the trunk rule, but the stage was lost when the stock
+repair's incremental reroute ended in congestion (run 13). Detailed routing,
+GDS and a full `signoff run` are not done yet. The open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | WNS -15 ps, TNS -0.09 ns after setup repair and detailed placement (ideal clocks) | run 10 |
+| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | WNS -15 ps, TNS -0.09 ns after setup repair and detailed placement (ideal clocks); +0.155 ps after repair on global-route parasitics, before the stage failed | runs 12 and 13 |
 | Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency` |
 | Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload` |
-| Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 10 synthesis |
-| Starting utilization | 54% | 54% at the floorplan, 58.4% after repair | run 10 |
-| Line and branch coverage | 90% | passes | signoff coverage |
+| Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 12 synthesis (frozen RTL) |
+| Starting utilization | 54% | 53.9% at the fixed outline, 59% after the clock tree | run 12 |
+| Line and branch coverage | 90% | passes, in CI since commit 7412ee6 | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
 | Setup and hold at SS and FF, all modes | no violation | not measured on a routed layout | |
-| Insertion delay, skew | 350 ps, 80 ps | 335.5 ps and 51.0 ps at SS, 218.2 ps and 36.4 ps at FF, placement parasitics | run 11, `tests/check_clock.tcl` |
-| Clock trunk wire on M6/M7 | at least 95% | not measured | |
+| Insertion delay, skew | 350 ps, 80 ps | 335.5 ps and 51.0 ps at SS, 218.2 ps and 36.4 ps at FF, placement parasitics | run 12, `tests/check_clock.tcl` |
+| Clock trunk wire on M6/M7 | at least 95% | not measured: no routed layout | |
 | SLVT share of instances | at most 25% | 3.42% of logic cells after placement repair | run 10, `tests/check_electrical.py` |
 | Transition, data and clock | 100 ps, 60 ps | not measured on a routed layout | |
 | Static IR drop per rail | 3% | not measured | |
