@@ -139,3 +139,13 @@ beside this table.
      - 0 at the first global route; congestion after the incremental route
      - not routed
      - 
+   * - ``r14_global_route.rst``
+     - global route, repaired, routed again in full
+     - 100,034
+     - 
+     - -42.6 (global-route parasitics after the full route; +0.199 before it)
+     - 
+     - -11.5
+     - 0 after the repair and the full route
+     - not routed
+     - 

@@ -23,15 +23,17 @@ outline is fixed (die 284.688 x 285.120 um, 81,170 um2; doc/plan.rst, RTL
 freeze). The design has been synthesized, placed with timing within 5% of
 the period, and given its clock tree (runs 10 to 12). The first global route
 had no overflow with the trunk rule, but the stage was lost when the stock
-repair's incremental reroute ended in congestion (run 13). Detailed routing,
-GDS and a full `signoff run` are not done yet. The open items are listed in
+repair's incremental reroute ended in congestion (run 13). With the repair
+in a hook and the whole design routed again after it, global routing ends
+with no overflow (run 14). Detailed routing, the ECO, GDS and a full
+`signoff run` are not done yet. The open items are listed in
 `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | WNS -15 ps, TNS -0.09 ns after setup repair and detailed placement (ideal clocks); +0.155 ps after repair on global-route parasitics, before the stage failed | runs 12 and 13 |
+| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | WNS -15 ps, TNS -0.09 ns after setup repair and detailed placement (ideal clocks); +0.199 ps after repair on global-route parasitics, -42.6 ps once the whole design was routed again | runs 12 and 14 |
 | Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency` |
 | Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload` |
 | Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 12 synthesis (frozen RTL) |
