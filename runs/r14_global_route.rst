@@ -37,5 +37,8 @@ which is the price of not routing incrementally. These misses are left to
 the ECO on the extracted routed database, which repairs with margins of
 10 ps.
 
-Not run: detailed routing. 5_1_grt.odb and its stamp stay in the build
-folder, so the next ``make route`` starts from it if the folder is kept.
+Not finished: detailed routing. ``make route NUM_CORES=14`` was started on
+this database and stopped in track assignment; its pin access took
+14:31 (2:34:45 of CPU time), as long as the global router's own. The
+5_1_grt.odb and its stamp stay in the build folder, so the next
+``make route`` starts from them if the folder is kept.
