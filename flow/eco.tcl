@@ -40,6 +40,24 @@ if {$setup >= 0 && $hold >= 0} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  # and the pins of each net, since pin swaps and removed buffers change a net's pins without
+  # moving a cell
+  proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set net_pins [$net getName] [eco_net_pins $net]
+    }
+  }
 
   # The repair estimates the nets that it makes or changes along global routes of this session,
   # and the router follows its changes; every other net keeps the extracted parasitics, which
@@ -71,7 +89,8 @@ if {$setup >= 0 && $hold >= 0} {
   }
   check_placement -verbose
 
-  # Nets on new, resized or moved cells lose their wires and are routed again
+  # Nets on new, resized or moved cells, and nets whose pins changed, lose their wires and are
+  # routed again
   set nets [dict create]
   set changed 0
   foreach inst [$block getInsts] {
@@ -88,6 +107,16 @@ if {$setup >= 0 && $hold >= 0} {
       }
     }
   }
+  set repinned 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $net_pins $name]
+                              || [dict get $net_pins $name] ne [eco_net_pins $net])} {
+      dict set nets $name $net
+      incr repinned
+    }
+  }
+  puts "eco: $repinned nets new or with changed pins"
   set rerouted 0
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -107,8 +136,29 @@ if {$setup >= 0 && $hold >= 0} {
   puts "eco: $unwired nets to route"
 
   global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net that was not
+  # touched, whose old wire blocks the access. That net loses its wire too, and the route is
+  # run again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "eco: detailed route failed: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route failed on pin $pin, whose instance is not found: $message"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: detailed route failed on pin $pin, whose net has no wire to remove: $message"
+    }
+    puts "eco: no access point on $pin; wire of net [$net getName] removed, route run again"
+    odb::dbWire_destroy [$net getWire]
+  }
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets after the ECO"
   }

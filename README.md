@@ -90,6 +90,7 @@ input.
 | `model/apurimac_l2.py check` | the reference model against outcomes typed in from the specification | a copy with the partial-store poisoning changed |
 | `tests/own_checks.sh` | runs every check of this table that reads the final layout, and the floorplan check on a legal copy of the global placement, for `make signoff`; fails if any of them fails | a checkout with no layout (five of six steps failed, and the script exited 1) |
 | `tests/check_clock.tcl` | insertion delay and skew over every register and SRAM clock pin, and clock transition, at SS and FF each in its own session; on a routed database also the trunk's share of M6 and M7 | limits tightened (insertion 300 ps, skew 40 ps, transition 50 ps), a copy with one SRAM clock pin off its leaf, routed mode on an unrouted database, and the trunk share required at 96% against 95.2% |
+
 Transition at the automotive limits and hold at FF have no script of their
 own: `signoff` checks both in every mode and corner (its `electrical` and
 `slack` checks, with the limits of the constraints), and the project writes
