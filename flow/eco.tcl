@@ -19,7 +19,13 @@ read_sdc $::env(CONSTRAINTS_SDC)
 # Parasitics of the routed wires, extracted in a session of their own (eco_extract.tcl)
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
-read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+# for each corner, since one read without a corner left the fast corner's hold a few ps off
+proc eco_read_spef {} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+  }
+}
+eco_read_spef
 
 proc eco_report {label} {
   # The timer gives seconds
@@ -64,7 +70,7 @@ if {$setup >= 0 && $hold >= 0} {
   # are read again over the estimate.
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
-  read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+  eco_read_spef
   global_route -start_incremental
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
