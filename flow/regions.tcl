@@ -17,12 +17,16 @@ set units {
 }
 
 # The crossbars sit in a box in each strip, between the port rows and the banks, so that no bank
-# is far from the choice that serves it. They are packed a little
-# tighter than the rest, because the strips are short of room. Their stage registers sit with
+# is far from the choice that serves it. In the north strip, which is short of room, they are
+# packed a little tighter than the rest. The south strip has room to spare above its box, and
+# its response choices are rich in pins (AO222): packed at 65% into a box 11 um deep between
+# banks 0 and 3, they grew to 85-96% in 5 um squares with repair and hold buffers, and held
+# nearly all of the detailed router's last violations (run 15). That box now spans the whole
+# strip at 50%. Their stage registers sit with
 # the choice, so that the wire to the port starts at a register, and the acknowledge registers
 # join no unit. A port's credit count sits with the port, because the port
 # acts on it in the cycle it sends.
-set crossbar_fill 0.65
+set crossbar_fill {north 0.65 south 0.50}
 
 # Members fill this share of their region, which leaves room to grow by repair and the
 # clock tree once the regions are dropped after global placement.
@@ -290,16 +294,12 @@ set crossbar_depth [dict create]
 foreach strip {north south} {
   # The north strip also holds the banks' directories, so its box spans the whole strip, out
   # to the free rows east of bank 3, to keep every bank's part of the strip under 60%.
-  if { $strip == "north" } {
-    set x1 $west_edge
-    set x2 [expr { [$core xMax] - $margin }]
-  } else {
-    set x1 [expr { ([[dict get $banks 0 lo] xMax] + [[dict get $banks 0 hi] xMin]) / 2 }]
-    set x2 [expr { ([[dict get $banks 3 lo] xMax] + [[dict get $banks 3 hi] xMin]) / 2 }]
-  }
+  # The south box spans the whole strip too, to spread its pins.
+  set x1 $west_edge
+  set x2 [expr { [$core xMax] - $margin }]
   set unit xbar_$strip
   set area [dict get $unit_area $unit]
-  set depth [expr { max(round($area / $crossbar_fill / ($x2 - $x1)), [um 2.16]) }]
+  set depth [expr { max(round($area / [dict get $crossbar_fill $strip] / ($x2 - $x1)), [um 2.16]) }]
   dict set crossbar_depth $strip $depth
   if { $strip == "north" } {
     set y2 [expr { [$core yMax] - $margin - [dict get $port_depth north] - $gap }]
