@@ -149,3 +149,13 @@ beside this table.
      - 0 after the repair and the full route
      - not routed
      - 
+   * - ``r15_detailed_route.rst``
+     - detailed route, stopped in iteration 13 (about four hours)
+     - 100,034
+     - 
+     - 
+     - 
+     - 
+     - 0 (run 14's global route)
+     - 298 router violations after iteration 12, 272 of iteration 10's 397 in one strip
+     - 

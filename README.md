@@ -21,13 +21,15 @@ control cyan, crossbars olive.
 **Status: not signed off.** The RTL is frozen at commit 90ca7f8 and the
 outline is fixed (die 284.688 x 285.120 um, 81,170 um2; doc/plan.rst, RTL
 freeze). The design has been synthesized, placed with timing within 5% of
-the period, and given its clock tree (runs 10 to 12). The first global route
-had no overflow with the trunk rule, but the stage was lost when the stock
-repair's incremental reroute ended in congestion (run 13). With the repair
-in a hook and the whole design routed again after it, global routing ends
-with no overflow (run 14). Detailed routing, the ECO, GDS and a full
-`signoff run` are not done yet. The open items are listed in
-`signoff/pending`.
+the period, and given its clock tree (runs 10 to 12). With the repair in a
+hook and the whole design routed again after it, global routing ends with
+no overflow (run 14). The first detailed route (run 15) came down from
+69,948 violations to 298 in twelve iterations and then stalled on one
+crowded strip, the south crossbar box, and was stopped after about four
+hours. That box now spans the whole strip at a lower density (commit
+a575e60), and the flow is being run again from synthesis (run 16). The
+ECO, GDS and a full `signoff run` are not done yet. The open items are
+listed in `signoff/pending`.
 
 ## Targets and results
 
