@@ -1370,6 +1370,50 @@ module apurimac_l2_tb;
     expect_ecc_registers("after the check bit sweep");
   endtask
 
+  // A single error in each data column of every half, corrected on the read: each column has
+  // its own syndrome compare in each half's decoder
+  task automatic ecc_column_sweep();
+    int target;
+    // 256 injections through APB take about 30,000 cycles more than the rest of the test
+    cycle_limit = cycle + 40000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int column = 0; column < 32; column++) begin
+          target = word(bank, 100 + column, (bank + half + column) % 8, half);
+          apb_write(INJECT, inject_value(bank, half, column, 1, 0, 0));
+          arm_injection(bank, half, injection_mask(column, 1, 0, 0));
+          agents[column % CORES].store(target, $urandom(), 4'hf);
+          wait_idle(100, "store in the data column sweep");
+          agents[(column + 1) % CORES].read(target);
+        end
+      end
+    end
+    wait_idle(100, "reads in the data column sweep");
+    expect_injection_done("the data column sweep");
+    expect_ecc_registers("after the data column sweep");
+  endtask
+
+  // Every pair of one data bit and one check bit in one half, read back as a double error:
+  // its syndrome differs from the data bit's column in one bit, so a compare that ignores or
+  // forces that bit would take it for a single error and correct it
+  task automatic ecc_double_pairs(int bank, int half);
+    int target;
+    cycle_limit = cycle + 40000;
+    for (int column = 0; column < 32; column++) begin
+      for (int check = 0; check < 7; check++) begin
+        target = word(bank, 140 + column, check, half);
+        apb_write(INJECT, inject_value(bank, half, column, 1, 32 + check, 1));
+        arm_injection(bank, half, injection_mask(column, 1, 32 + check, 1));
+        agents[check % CORES].store(target, $urandom(), 4'hf);
+        wait_idle(100, "store in the double error pairs");
+        agents[(check + 1) % CORES].read(target);
+      end
+    end
+    wait_idle(100, "reads in the double error pairs");
+    expect_injection_done("the double error pairs");
+    expect_ecc_registers("after the double error pairs");
+  endtask
+
   // Every core reads a beat with a double error, then stores a byte into it
   task automatic double_error_every_core(int bank);
     int target = word(bank, 24, 5, 1);
@@ -1502,6 +1546,8 @@ module apurimac_l2_tb;
     expect_ecc_registers("after a store with no enable over a single error");
 
     ecc_sweep();
+    ecc_column_sweep();
+    ecc_double_pairs(2, 1);
   endtask
 
   // AXI
