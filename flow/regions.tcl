@@ -21,8 +21,10 @@ set units {
 # packed a little tighter than the rest. The south strip has room to spare above its box, and
 # its response choices are rich in pins (AO222): packed at 65% into a box 11 um deep between
 # banks 0 and 3, they grew to 85-96% in 5 um squares with repair and hold buffers, and held
-# nearly all of the detailed router's last violations (run 15). That box now spans the whole
-# strip at 50%. Their stage registers sit with
+# nearly all of the detailed router's last violations (run 15). That box is now packed at 50%,
+# and so grows up into the empty rows. Spread over the whole strip instead, it took the worst
+# setup slack before the placement repair from -330 to -746 ps (run 16). Their stage
+# registers sit with
 # the choice, so that the wire to the port starts at a register, and the acknowledge registers
 # join no unit. A port's credit count sits with the port, because the port
 # acts on it in the cycle it sends.
@@ -294,9 +296,13 @@ set crossbar_depth [dict create]
 foreach strip {north south} {
   # The north strip also holds the banks' directories, so its box spans the whole strip, out
   # to the free rows east of bank 3, to keep every bank's part of the strip under 60%.
-  # The south box spans the whole strip too, to spread its pins.
-  set x1 $west_edge
-  set x2 [expr { [$core xMax] - $margin }]
+  if { $strip == "north" } {
+    set x1 $west_edge
+    set x2 [expr { [$core xMax] - $margin }]
+  } else {
+    set x1 [expr { ([[dict get $banks 0 lo] xMax] + [[dict get $banks 0 hi] xMin]) / 2 }]
+    set x2 [expr { ([[dict get $banks 3 lo] xMax] + [[dict get $banks 3 hi] xMin]) / 2 }]
+  }
   set unit xbar_$strip
   set area [dict get $unit_area $unit]
   set depth [expr { max(round($area / [dict get $crossbar_fill $strip] / ($x2 - $x1)), [um 2.16]) }]
