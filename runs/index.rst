@@ -159,3 +159,13 @@ beside this table.
      - 0 (run 14's global route)
      - 298 router violations after iteration 12, 272 of iteration 10's 397 in one strip
      - 
+   * - ``r16_south_crossbar_full_strip.rst``
+     - placement repair (stopped): south crossbar box over the whole strip
+     - 100,034
+     - 
+     - -746 before repair (run 13: -330)
+     - -281.6 before repair (run 13: -123.1)
+     - 
+     - 
+     - not routed
+     - 

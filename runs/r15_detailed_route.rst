@@ -66,11 +66,13 @@ area; this is listed in ``signoff/pending``.
 Decision
 --------
 
-The south crossbar box now spans the whole south strip, from the west
-column to the east edge as the north box does, packed at 50% (commit
-a575e60). Run 16 builds it from synthesis. The north strip's crossbar
-keeps 65%, because the bank regions beside it are limited by its room,
-and its violations were gone by iteration 10.
+The south crossbar box is packed at 50% instead of 65%, so that it grows
+up into the empty rows above it. A first try spread it over the whole
+south strip instead (commit a575e60), which cost too much setup slack
+(run 16); the box kept its span in commit fec22a3, and run 17 builds that
+from the placement. The north strip's crossbar keeps 65%, because the
+bank regions beside it are limited by its room, and its violations were
+gone by iteration 10.
 
 The ECO stage (``flow/eco.tcl``) was also made ready for this database
 while the route ran: it routes again every net whose pins the repair

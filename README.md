@@ -26,9 +26,10 @@ hook and the whole design routed again after it, global routing ends with
 no overflow (run 14). The first detailed route (run 15) came down from
 69,948 violations to 298 in twelve iterations and then stalled on one
 crowded strip, the south crossbar box, and was stopped after about four
-hours. That box now spans the whole strip at a lower density (commit
-a575e60), and the flow is being run again from synthesis (run 16). The
-ECO, GDS and a full `signoff run` are not done yet. The open items are
+hours. Spreading that box over the whole strip cost 416 ps of setup slack
+at placement (run 16); it is now packed at 50% in its old span (commit
+fec22a3), and the flow is being run again from the placement (run 17).
+The ECO, GDS and a full `signoff run` are not done yet. The open items are
 listed in `signoff/pending`.
 
 ## Targets and results
