@@ -227,11 +227,13 @@ Own store into a line being read
 
 Invalidation
    An invalidation names a line (``inv_addr``) and carries an identifier
-   (``inv_id``). The core must drop its copy of the line and send exactly one
-   acknowledge with ``ack_id`` equal to ``inv_id``, in the same cycle as the
-   handshake or later. The core may receive an invalidation of a line that it
-   no longer holds, because the L1 evicts lines without telling the block,
-   and it must acknowledge that one too. A core must make ``inv_ready`` and
+   (``inv_id``). Once ``inv_valid`` is high, it stays high, and ``inv_addr``
+   and ``inv_id`` hold, until the invalidation is taken. The core must drop
+   its copy of the line and send exactly one acknowledge with ``ack_id``
+   equal to ``inv_id``, in the same cycle as the handshake or later. The core
+   may receive an invalidation of a line that it no longer holds, because the
+   L1 evicts lines without telling the block, and it must acknowledge that one
+   too. A core must make ``inv_ready`` and
    its acknowledges independent of its own requests and responses, or a store
    of another core can wait for ever. An acknowledge that matches no
    outstanding invalidation of that core is a protocol error. The block does

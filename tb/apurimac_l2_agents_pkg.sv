@@ -78,6 +78,9 @@ package apurimac_l2_agents_pkg;
     // Invalidation behaviour
     int            inv_stall_percent;
     bit            inv_hold;
+    bit            inv_waiting;
+    logic [9:0]    inv_waiting_addr;
+    logic [5:0]    inv_waiting_id;
     int            ack_delay_min;
     int            ack_delay_max;
     bit            ack_hold;
@@ -163,6 +166,7 @@ package apurimac_l2_agents_pkg;
       planned_delay = 1;
       first_handshake = -1;
       stalled_since = -1;
+      inv_waiting = 0;
     endfunction
 
     function void read(int address, longint earliest = 0);
@@ -288,6 +292,13 @@ package apurimac_l2_agents_pkg;
     // Sample, at the rising edge
 
     function void sample(core_outputs_t now, core_inputs_t driven);
+      // An invalidation that was not taken stays offered, with its line and id, until it is
+      if (inv_waiting && (!now.inv_valid || now.inv_addr != inv_waiting_addr || now.inv_id != inv_waiting_id))
+        fail($sformatf("%s: invalidation of line %03x, id %02x, changed to valid %b, line %03x, id %02x before it was taken",
+                       name, inv_waiting_addr, inv_waiting_id, now.inv_valid, now.inv_addr, now.inv_id));
+      inv_waiting = now.inv_valid && !driven.inv_ready;
+      inv_waiting_addr = now.inv_addr;
+      inv_waiting_id = now.inv_id;
       if (driven.ack_valid && !ack_same_cycle)
         acknowledge_sent(ack_now);
       if (now.inv_valid && driven.inv_ready)

@@ -1086,6 +1086,41 @@ module apurimac_l2_tb;
       fail("a read that waited for a pending store did not return the store's data");
   endtask
 
+  // A stalled invalidation keeps its line and entry while a lower pending entry comes to owe the
+  // same core an invalidation. Entry 0 waits for core 2's acknowledge. Core 1 takes no
+  // invalidation, so entries 1 to 3 fill its port's two places and the crossbar's front
+  // register, and entry 4 waits in the bank's output register. Entry 0 is then freed and loaded
+  // by a store to a fifth line that core 1 holds.
+  task automatic stalled_invalidation_pick(int bank, int line_in_bank);
+    int lines [5];
+    int blocker = word(bank, line_in_bank + 5, 0, 0);
+    longint invalidations;
+
+    for (int n = 0; n < 5; n++) begin
+      lines[n] = word(bank, line_in_bank + n, 0, 0);
+      agents[1].read(lines[n]);
+    end
+    agents[2].read(blocker);
+    wait_idle(300, "reads before a stalled invalidation");
+    agents[2].ack_hold = 1;
+    invalidations = agents[2].invalidations;
+    agents[0].store(blocker, 32'h0b10_c4e7, 4'hf);
+    for (int waited = 0; waited < 100 && agents[2].invalidations == invalidations; waited++)
+      @(posedge clk);
+    if (agents[2].invalidations == invalidations)
+      fail("a store to a line held by core 2 sent it no invalidation");
+    agents[1].inv_hold = 1;
+    for (int n = 0; n < 4; n++)
+      agents[3 + n % 3].store(lines[n], 32'h0f12_5700 | 32'(n), 4'hf);
+    wait_cycles(40);
+    agents[2].ack_hold = 0;
+    wait_cycles(40);
+    agents[4].store(lines[4], 32'h5ec0_0d04, 4'hf);
+    wait_cycles(40);
+    agents[1].inv_hold = 0;
+    wait_idle(400, "release of a stalled invalidation");
+  endtask
+
   task automatic test_coherence();
     power_on();
     set_acks(0, 3);
@@ -1108,6 +1143,7 @@ module apurimac_l2_tb;
                                 170 + offset * 2 + repeat_index);
     r5_walk(0);
     r5_walk(2);
+    stalled_invalidation_pick(0, 230);
   endtask
 
   // Partial stores
