@@ -1087,18 +1087,24 @@ module apurimac_l2_tb;
   endtask
 
   // A stalled invalidation keeps its line and entry while a lower pending entry comes to owe the
-  // same core an invalidation. Entry 0 waits for core 2's acknowledge. Core 1 takes no
-  // invalidation, so entries 1 to 3 fill its port's two places and the crossbar's front
-  // register, and entry 4 waits in the bank's output register. Entry 0 is then freed and loaded
-  // by a store to a fifth line that core 1 holds.
+  // same core an invalidation. Entry 0 of the bank waits for core 2's acknowledge. Core 1 takes
+  // no invalidation: two from another bank fill its port's two places, entry 1 fills the bank's
+  // front register in the crossbar, and entry 2 waits in the bank's output register. Entry 0 is
+  // then freed and loaded by a store to a third line that core 1 holds.
   task automatic stalled_invalidation_pick(int bank, int line_in_bank);
-    int lines [5];
+    int other_bank = (bank + 1) % BANKS;
+    int lines [3];
+    int others [2];
     int blocker = word(bank, line_in_bank + 5, 0, 0);
     longint invalidations;
 
-    for (int n = 0; n < 5; n++) begin
+    for (int n = 0; n < 3; n++) begin
       lines[n] = word(bank, line_in_bank + n, 0, 0);
       agents[1].read(lines[n]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      others[n] = word(other_bank, line_in_bank + n, 0, 0);
+      agents[1].read(others[n]);
     end
     agents[2].read(blocker);
     wait_idle(300, "reads before a stalled invalidation");
@@ -1110,12 +1116,16 @@ module apurimac_l2_tb;
     if (agents[2].invalidations == invalidations)
       fail("a store to a line held by core 2 sent it no invalidation");
     agents[1].inv_hold = 1;
-    for (int n = 0; n < 4; n++)
-      agents[3 + n % 3].store(lines[n], 32'h0f12_5700 | 32'(n), 4'hf);
-    wait_cycles(40);
+    agents[3].store(others[0], 32'h07e4_0000, 4'hf);
+    agents[4].store(others[1], 32'h07e4_0001, 4'hf);
+    wait_cycles(30);
+    agents[5].store(lines[0], 32'h0f12_5700, 4'hf);
+    wait_cycles(30);
+    agents[3].store(lines[1], 32'h0f12_5701, 4'hf);
+    wait_cycles(30);
     agents[2].ack_hold = 0;
     wait_cycles(40);
-    agents[4].store(lines[4], 32'h5ec0_0d04, 4'hf);
+    agents[4].store(lines[2], 32'h0f12_5702, 4'hf);
     wait_cycles(40);
     agents[1].inv_hold = 0;
     wait_idle(400, "release of a stalled invalidation");
