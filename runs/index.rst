@@ -169,3 +169,13 @@ beside this table.
      - 
      - not routed
      - 
+   * - ``r17_south_crossbar_half_density.rst``
+     - placement repair (in progress): south crossbar box at 50% in its old span
+     - 100,034
+     - 
+     - -365 before repair (run 13: -330)
+     - -199.1 before repair (run 13: -123.1)
+     - 
+     - 
+     - not routed
+     - 

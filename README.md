@@ -28,7 +28,9 @@ no overflow (run 14). The first detailed route (run 15) came down from
 crowded strip, the south crossbar box, and was stopped after about four
 hours. Spreading that box over the whole strip cost 416 ps of setup slack
 at placement (run 16); it is now packed at 50% in its old span (commit
-fec22a3), and the flow is being run again from the placement (run 17).
+fec22a3), and the flow is being run again from the placement (run 17,
+not finished: its worst setup slack before the placement repair is
+-365 ps, against -330 ps in run 13).
 The ECO, GDS and a full `signoff run` are not done yet. The open items are
 listed in `signoff/pending`.
 
