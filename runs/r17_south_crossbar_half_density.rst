@@ -23,6 +23,11 @@ The worst path is of the same kind as run 13's, 35 ps worse; the total is
 worse by 76 ns over 588 more endpoints. repair_design before it inserted
 24,008 buffers and resized 7,050 cells (run 16: 24,750 and 7,153).
 
+After 450 iterations of the timing repair the worst slack was -123.8 ps
+(TNS -93.9 ns over the same 1,802 endpoints)::
+
+    450* | 72 | 332 | 29 | 1 | 19 | -0.0% | -123.824 | -23387.0 | -93891.2 | 1802 | u_bank0.queue.head\[36\]$_DFFE_PP_/D
+
 The run was still in the timing repair at the end of this record, so its
 placement, tree and route figures are not known yet. What decides it is
 the density that the south box reaches after repair and the tree
