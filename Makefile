@@ -57,20 +57,24 @@ cts: place
 	  $(ORFS) do-cts
 
 # Global routing with the repair on its routes, then detailed routing without fill cells; two
-# stages, so that a detailed route that is stopped starts again from the global route
+# stages, so that a detailed route that is stopped starts again from the global route.
+# DETAILED_ROUTE_END_ITERATION bounds the detailed router's iterations (empty: the stock 64)
+# in the route stage and in the ECO's route; it is part of both stages' keys.
+DETAILED_ROUTE_END_ITERATION ?=
+export DETAILED_ROUTE_END_ITERATION
 grt: cts
 	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
 route: grt
-	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_2_route.odb -- \
+	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_2_route.odb -- \
 	  $(ORFS) do-5_2_route
 
 # Timing ECO on the routed database, then fill cells; writes 5_route.odb for the finish. The
 # stock run target does not pass the tool's exit code on, so the old outputs go first and a
 # failed ECO leaves none.
 eco: route
-	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
+	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco'
 

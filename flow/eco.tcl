@@ -145,9 +145,14 @@ if {$setup >= 0 && $hold >= 0} {
   # The router can stop on a pin without an access point (DRT-1231) on a net that was not
   # touched, whose old wire blocks the access. That net loses its wire too, and the route is
   # run again, at most three times.
+  # The route stage's bound on the router's iterations holds here too.
+  set route_args {}
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+                   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args} message]} {
       break
     }
     if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
