@@ -62,6 +62,8 @@ cts: place
 # in the route stage and in the ECO's route; it is part of both stages' keys.
 DETAILED_ROUTE_END_ITERATION ?=
 export DETAILED_ROUTE_END_ITERATION
+ECO_REPAIR ?= 1
+export ECO_REPAIR
 grt: cts
 	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
@@ -70,11 +72,12 @@ route: grt
 	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_2_route.odb -- \
 	  $(ORFS) do-5_2_route
 
-# Timing ECO on the routed database, then fill cells; writes 5_route.odb for the finish. The
+# Timing ECO on the routed database, then fill cells; writes 5_route.odb for the finish.
+# ECO_REPAIR=0 leaves the repair out and places the fill cells only. The
 # stock run target does not pass the tool's exit code on, so the old outputs go first and a
 # failed ECO leaves none.
 eco: route
-	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
+	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --settings DETAILED_ROUTE_END_ITERATION ECO_REPAIR --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco'
 

@@ -40,6 +40,10 @@ lassign [eco_report "routed, extracted"] setup hold
 
 if {$setup >= 0 && $hold >= 0} {
   puts "eco: no setup or hold miss, nothing to repair"
+} elseif {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  # A run that has to reach the GDS in a bounded time can leave the repair out: the misses
+  # stay, and are reported again in the final report and by sign-off
+  puts "eco: repair left out (ECO_REPAIR=0); the setup and hold misses above stay"
 } else {
   # Cells and places before the repair, to find the nets that need new wires
   set before [dict create]
