@@ -80,6 +80,14 @@ placed before it locked, routes again only the nets whose pins changed or
 moved, and places the fill cells. The kit's platform has no metal fill
 rules, so the GDS has fill cells but no metal fill.
 
+Two settings bound the time of a run, and each is part of the key of the
+stages it changes: `DETAILED_ROUTE_END_ITERATION=N` stops the detailed
+router after N iterations (default: the stock 64), in `make route` and in
+the ECO's route, and `ECO_REPAIR=0` leaves the ECO's repair out, so that
+it places the fill cells only. A database made with either is not a
+closed layout: its routing violations and timing misses stay, and
+`signoff` reports them.
+
 ## Own checks
 
 These cover what `signoff` does not measure. Each was seen to fail on a bad
