@@ -72,6 +72,18 @@ if {$setup >= 0 && $hold >= 0} {
   # The repair estimates the nets that it makes or changes along global routes of this session,
   # and the router follows its changes; every other net keeps the extracted parasitics, which
   # are read again over the estimate.
+  # As in the global-route stage: the routing layers with the clock trunk's, and the pins' access
+  # points ahead of the global route. Without the access points, the routes of 47 nets missed a
+  # pin on run 18's routed database, and the repair stopped on one of them (RSZ-0074).
+  source $eco_dir/route_layers.tcl
+  set access_args {}
+  foreach {name option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      lappend access_args $option $::env($name)
+    }
+  }
+  pin_access {*}$access_args
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
   eco_read_spef
