@@ -73,8 +73,12 @@ if {$setup >= 0 && $hold >= 0} {
   # and the router follows its changes; every other net keeps the extracted parasitics, which
   # are read again over the estimate.
   # As in the global-route stage: the routing layers with the clock trunk's, and the pins' access
-  # points ahead of the global route. Without the access points, the routes of 47 nets missed a
-  # pin on run 18's routed database, and the repair stopped on one of them (RSZ-0074).
+  # points ahead of the global route.
+  # Open: on run 18's routed database the global routes of this session still miss a pin on 43
+  # nets (47 without the access points), and the repair stops when it estimates along one of
+  # them (RSZ-0074, and a crash in a second try). Estimating from placement instead crashed
+  # the repair on the platform's small example design. The ECO has not yet completed on this
+  # design.
   source $eco_dir/route_layers.tcl
   set access_args {}
   foreach {name option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
