@@ -179,3 +179,23 @@ beside this table.
      - 
      - not routed
      - 
+   * - ``r18_first_gds.rst``
+     - GDS and whole sign-off run (routing stopped after iteration 6, ECO without repair), from run 14's global route
+     - 100,034
+     - 128,939
+     - -89.4 at SS (func); +415.5 (shift)
+     - -23.53
+     - -22.2 at FF
+     - none at global route (run 14)
+     - 1,035 router violations; 46 DRC in 169 of 841 windows
+     - 59.1%
+   * - ``r19_south_box_global_route.rst``
+     - global route (repair in progress): south crossbar box at 50%, run 17 done again
+     - 100,034
+     -
+     - -1.9 after placement repair; -216.8 before the repair on global routes
+     -
+     -
+     - none at the first global route
+     - not routed
+     -

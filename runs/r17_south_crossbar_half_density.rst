@@ -33,3 +33,6 @@ placement, tree and route figures are not known yet. What decides it is
 the density that the south box reaches after repair and the tree
 (``flow/density_map.py``; run 14's global-route database had 135 squares
 above 80% and 17 above 90%) and then the detailed router's tail.
+
+Run 19 builds the same placement again, from global placement to the
+global route (``r19_south_box_global_route.rst``).

@@ -13,44 +13,42 @@ OpenROAD-flow-scripts and our own hooks.
 
 ![Placed layout](runs/layout.png)
 
-The picture is the placed design of run 10 (`flow/layout_picture.py`):
-macros dark grey, directories red, queue, lookup and pending tables orange,
-read path green, response buffers blue, core ports magenta, fabric port and
-control cyan, crossbars olive.
+The picture is the final database of run 18 (`flow/layout_picture.py`,
+cells only, no wires): macros dark grey, directories red, queue, lookup
+and pending tables orange, read path green, response buffers blue, core
+ports magenta, fabric port and control cyan, crossbars olive.
 
 **Status: not signed off.** The RTL is frozen at commit 90ca7f8 and the
 outline is fixed (die 284.688 x 285.120 um, 81,170 um2; doc/plan.rst, RTL
-freeze). The design has been synthesized, placed with timing within 5% of
-the period, and given its clock tree (runs 10 to 12). With the repair in a
-hook and the whole design routed again after it, global routing ends with
-no overflow (run 14). The first detailed route (run 15) came down from
-69,948 violations to 298 in twelve iterations and then stalled on one
-crowded strip, the south crossbar box, and was stopped after about four
-hours. Spreading that box over the whole strip cost 416 ps of setup slack
-at placement (run 16); it is now packed at 50% in its old span (commit
-fec22a3), and the flow is being run again from the placement (run 17,
-not finished: its worst setup slack before the placement repair is
--365 ps, against -330 ps in run 13).
-The ECO, GDS and a full `signoff run` are not done yet. The open items are
+freeze). Run 18 took run 14's global route through a detailed route
+stopped after iteration 6, the ECO without its repair, the finish and a
+whole `signoff run` in both modes: it is the first GDS, with 1,035 routing
+violations, setup -89.4 ps at SS and hold -22.2 ps at FF
+(`runs/r18_first_gds.rst`). Sign-off is open on routing, DRC, LVS, slack,
+electrical, rtl and record; the other checks pass on that layout. The
+ECO's repair has not completed on this design: it stops where the global
+routes of its session miss a pin. The layout to close is run 19's, with
+the south crossbar box at 50% (`runs/r19_south_box_global_route.rst`),
+whose global route was in progress at this record. The open items are
 listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | WNS -15 ps, TNS -0.09 ns after setup repair and detailed placement (ideal clocks); +0.199 ps after repair on global-route parasitics, -42.6 ps once the whole design was routed again | runs 12 and 14 |
+| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | -1.9 ps after the placement repair (run 19, ideal clocks); on the routed layout of run 18 without ECO repair, -89.4 ps at SS in `func` (TNS -23.53 ns), +140.0 ps at TT, +211.3 ps at FF; `shift` +415.5 ps at SS | runs 19 and 18 |
 | Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency` |
 | Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload` |
 | Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 12 synthesis (frozen RTL) |
 | Starting utilization | 54% | 53.9% at the fixed outline, 59% after the clock tree | run 12 |
 | Line and branch coverage | 90% | passes, in CI since commit 7412ee6 | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
-| Setup and hold at SS and FF, all modes | no violation | not measured on a routed layout | |
-| Insertion delay, skew | 350 ps, 80 ps | 335.5 ps and 51.0 ps at SS, 218.2 ps and 36.4 ps at FF, placement parasitics | run 12, `tests/check_clock.tcl` |
+| Setup and hold at SS and FF, all modes | no violation | run 18: setup misses at SS in `func` (above); hold -6.2 ps at SS, -13.5 ps at TT, -22.2 ps at FF in both modes | run 18, `signoff run` |
+| Insertion delay, skew | 350 ps, 80 ps | 335.5 ps and 51.0 ps at SS, 218.2 ps and 36.4 ps at FF, placement parasitics (run 12); routed, run 18: mean clock arrival 300.2 ps at SS and 208.0 ps at FF, port skew 31.1 ps at SS | runs 12 and 18 |
 | Clock trunk wire on M6/M7 | at least 95% | not measured: no routed layout | |
 | SLVT share of instances | at most 25% | 3.42% of logic cells after placement repair | run 10, `tests/check_electrical.py` |
-| Transition, data and clock | 100 ps, 60 ps | not measured on a routed layout | |
-| Static IR drop per rail | 3% | not measured | |
+| Transition, data and clock | 100 ps, 60 ps | run 18: clock 58.1 ps at TT; data over 100 ps at 4,268 pins at SS, 168 at TT, 122 at FF | run 18, `signoff run` |
+| Static IR drop per rail | 3% | 1.08% on VDD, 2.11% on VSS, at the assumed bumps of `signoff/power_sources.toml` (estimate: the SRAM's power is its Liberty view's) | run 18, `signoff run` |
 
 Figures that rest on the SRAM macro's timing, which has only a typical
 view, are estimates.
