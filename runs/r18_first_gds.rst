@@ -113,6 +113,19 @@ the other hold misses were not read one by one. The ECO's hold repair was
 to fix them. The worst data transitions are at a wire-repair buffer's
 input (``wire11448/A``) and at a response crossbar flop.
 
+The project's own checks (``tests/own_checks.sh``, the second half of
+``make signoff``): 5 passed, 1 failed. The four-state reset run, the
+floorplan and scan check on a legal copy of the global placement, the
+scan shift through all nine chains of the final netlist (2,668 or 2,669
+flops on each ``clk`` chain, 67 on the ``pclk`` chain) and the SLVT share
+(4.50% of logic cells) passed. The clock check
+(``tests/check_clock.tcl``, routed mode) failed: insertion 378.0 ps and
+skew 86.5 ps at SS (limits 350 and 80; 266.8 ps and 71.2 ps at FF), a
+clock transition of 96.7 ps at SS at the input of ``clk_leaf_136``
+(limit 60), and 78.3% of the trunk's wire on M6/M7 (9,677 of 12,364 um;
+limit 95%). ``make signoff`` therefore ended with an error, as it
+should.
+
 Two results need reading before the next whole run: signoff's rtl check
 finds 1,695 registers whose next states differ from the RTL on this
 netlist, where equiv proves the netlist equal to the synthesized one and

@@ -44,10 +44,10 @@ listed in `signoff/pending`.
 | Line and branch coverage | 90% | passes, in CI since commit 7412ee6 | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
 | Setup and hold at SS and FF, all modes | no violation | run 18: setup misses at SS in `func` (above); hold -6.2 ps at SS, -13.5 ps at TT, -22.2 ps at FF in both modes | run 18, `signoff run` |
-| Insertion delay, skew | 350 ps, 80 ps | 335.5 ps and 51.0 ps at SS, 218.2 ps and 36.4 ps at FF, placement parasitics (run 12); routed, run 18: mean clock arrival 300.2 ps at SS and 208.0 ps at FF, port skew 31.1 ps at SS | runs 12 and 18 |
-| Clock trunk wire on M6/M7 | at least 95% | not measured: no routed layout | |
-| SLVT share of instances | at most 25% | 3.42% of logic cells after placement repair | run 10, `tests/check_electrical.py` |
-| Transition, data and clock | 100 ps, 60 ps | run 18: clock 58.1 ps at TT; data over 100 ps at 4,268 pins at SS, 168 at TT, 122 at FF | run 18, `signoff run` |
+| Insertion delay, skew | 350 ps, 80 ps | 335.5 ps and 51.0 ps at SS, 218.2 ps and 36.4 ps at FF, placement parasitics (run 12); routed, run 18: 378.0 ps and 86.5 ps at SS (both over), 266.8 ps and 71.2 ps at FF | runs 12 and 18, `tests/check_clock.tcl` |
+| Clock trunk wire on M6/M7 | at least 95% | 78.3% (9,677 of 12,364 um), over | run 18, `tests/check_clock.tcl` |
+| SLVT share of instances | at most 25% | 4.50% of logic cells, 4.52% of all standard cells | run 18, `tests/check_electrical.py` |
+| Transition, data and clock | 100 ps, 60 ps | run 18: data over 100 ps at 4,268 pins at SS, 168 at TT, 122 at FF (`signoff`); clock 58.1 ps at the register pins at TT (`signoff`), but 96.7 ps at SS at the input of one leaf buffer, clk_leaf_136 (`tests/check_clock.tcl`) | run 18 |
 | Static IR drop per rail | 3% | 1.08% on VDD, 2.11% on VSS, at the assumed bumps of `signoff/power_sources.toml` (estimate: the SRAM's power is its Liberty view's) | run 18, `signoff run` |
 
 Figures that rest on the SRAM macro's timing, which has only a typical
