@@ -44,6 +44,7 @@ run 19's are at y 270 um (x 225-265 um and x 25 um), in the north strip,
 and at y 240-245 um. Whether the north strip holds the router's tail
 instead is the question for the detailed route.
 
-At this record the repair on global routes was still running (-111.4 ps
-after 60 iterations). The stage saves 5_1_grt.odb when it ends, and the
+At this record the repair on global routes was still running: -32.3 ps
+(TNS -3.94 ns) after 1,000 iterations, against run 14's +0.199 ps at the
+end of that repair. The stage saves 5_1_grt.odb when it ends, and the
 next detailed route starts from it.
