@@ -11,6 +11,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)route_repair.tcl
 export GRT_REPAIR_ITERATIONS = 500
+# Percent below the transition limits that the design repair on global routes aims for
+export GRT_SLEW_MARGIN = 20
 
 # The kit's technology LEF has no antenna rules, so the router's antenna passes find nothing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

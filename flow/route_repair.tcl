@@ -9,8 +9,12 @@
 # at ten threads, its table went on past the bound to iteration 1,416, and its last pass took the
 # worst slack to -1.2 ps within 24 minutes. The hold repair is a step of its own.
 
+# The design repair aims GRT_SLEW_MARGIN percent below the transition limits. On run 18 the
+# extracted wires read 4,268 pins over the 100 ps data limit at SS after this repair had run
+# without a margin. The margin is given here and not as SLEW_MARGIN, which the placement
+# stage's repair would read too.
 estimate_parasitics -global_routing
-repair_design_helper
+log_cmd repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement
