@@ -21,16 +21,13 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
 # Read for each corner, since one read without a corner left the fast corner's hold a few ps
 # off, and with one thread, since the read stopped twice with ORD-2018 (a pin that is neither
-# an instance pin nor a port) at six and eight threads
-proc eco_read_spef {} {
-  set threads [thread_count]
-  set_thread_count 1
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
-  }
-  set_thread_count $threads
+# an instance pin nor a port) at six and eight threads. The timer keeps one thread in this
+# session until the route: on run 18, its first update after the read crashed at four threads
+# (signal 11 in sta::ArrivalVisitor::enqueueRefPinInputDelays).
+set_thread_count 1
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
-eco_read_spef
 
 proc eco_report {label} {
   # The timer gives seconds
@@ -182,6 +179,7 @@ if {$setup >= 0 && $hold >= 0} {
       lappend access_args $option $::env($name)
     }
   }
+  set_thread_count $::env(NUM_CORES)
   pin_access {*}$access_args
   global_route -congestion_iterations 50
   set unwired 0
