@@ -85,8 +85,12 @@ at three in run 19. `make eco` is the timing ECO on
 the routed database (`flow/eco.tcl`). It extracts the routed wires in a
 session of its own. A second session (`flow/eco_repair.tcl`) takes the
 detailed wires off its copy, routes it globally as the global-route stage
-does, and repairs transition, load, setup and hold with the extracted
-parasitics on the nets that it does not touch. It writes its changes as
+does, and repairs setup and then hold with the extracted parasitics on the
+nets that it does not touch. It leaves transition and load alone: a
+transition repair ahead of the setup repair took run 18's worst setup slack
+from -89.4 to -348.4 ps. Both sessions read the parasitics and make their
+first timing update with one thread, since that update crashed at four
+threads on run 18 (signal 11 in the timer). It writes its changes as
 commands (`5_3_eco_changes.tcl`), which the ECO session runs on the routed
 database. Only the nets of new, resized or moved cells and the nets whose
 pins changed are then routed again, and the fill cells are placed. The
