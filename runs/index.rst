@@ -239,3 +239,13 @@ beside this table.
      - none at the first global route, once one branch net lost its trunk rule
      - not routed
      -
+   * - ``r24_clean_rebuild.rst``
+     - global route: run 23 built again from an empty build folder, with a 20% transition margin in the repair on global routes
+     - 100,034
+     -
+     - -1.9 after placement repair; +0.080 after the tree; -358.9 before and -21.8 after the repair on global routes
+     -
+     - +0.016 after the hold repair on global routes
+     - none at the first global route, once one branch net lost its trunk rule
+     - not routed
+     -

@@ -35,7 +35,11 @@ The ECO's repair now runs in a session of its own and completes on run
 end on the full design. The layout to close is run 23's: run 19's
 placement with buffered scan outputs and a clock tree that meets its
 insertion, skew and transition limits before routing
-(`runs/r22_clock_tree_trials.rst`). The open items are listed in
+(`runs/r22_clock_tree_trials.rst`). Run 24 built it again from an empty
+build folder, through the global route, with run 23's figures up to its
+first global route (`runs/r24_clean_rebuild.rst`); its repair on global routes, which
+now aims 20% below the transition limits, ends 21.8 ps short of setup. The
+detailed route of this layout is next. The open items are listed in
 `signoff/pending`.
 
 ## Targets and results
