@@ -240,12 +240,12 @@ beside this table.
      - not routed
      -
    * - ``r24_clean_rebuild.rst``
-     - global route: run 23 built again from an empty build folder, with a 20% transition margin in the repair on global routes
+     - detailed route stopped after iteration 0: run 23 built again from an empty build folder, with a 20% transition margin in the repair on global routes; routed tree 329.1 ps insertion, 57.2 ps skew at SS, trunk 89.6% on M6/M7
      - 100,034
      -
-     - -1.9 after placement repair; +0.080 after the tree; -358.9 before and -21.8 after the repair on global routes
+     - -1.9 after placement repair; +0.080 after the tree; -358.9 before and -21.8 after the repair on global routes; -62.7 after the second global route
      -
-     - +0.016 after the hold repair on global routes
-     - none at the first global route, once one branch net lost its trunk rule
-     - not routed
-     -
+     - -2.3 after the second global route
+     - none, once one clock net lost its trunk rule in each global route
+     - 66,556 router violations after iteration 0
+     - 60%

@@ -1,5 +1,5 @@
 Run 24: run 23 built again from an empty build folder
-====================================================
+=====================================================
 
 Flow: ``make cts NUM_CORES=12``, then ``make grt NUM_CORES=10``, at commit
 f480676, in an empty build folder on a new machine of the same kind, so
@@ -102,3 +102,63 @@ where the worst endpoint of the 1,587 did not move, and its last pass of
 resizing ended 21.8 ps short at 8 endpoints. The ECO's setup repair has to take that up. Whether
 the margin clears the transition misses on extracted wires is read only
 after the detailed route.
+
+The second global route, after the repair, again kept overflow through 50
+extra iterations and took the trunk rule off one more clock net,
+u_bank1.directory.gen_group[10].gate.gated_clk, a gated clock net of the
+same spot. It then ended with no overflow and 1,706,575 um of wire, in
+26:18. M3 is the busiest layer at 51.5%, M7 the least used at 4.3%.
+
+=================================== ======================= =======================
+After the second global route       Run 20                  Run 24
+=================================== ======================= =======================
+worst setup slack                   -31.6 ps                -62.7 ps
+worst hold slack                    -1.1 ps                 -2.3 ps
+cells legalized                     not read                132,723
+stage time                          1:29:48                 2:32:42
+=================================== ======================= =======================
+
+Against run 20, which had run 19's clock tree and no margin, the stage
+took an hour longer, most of it in the transition repair (4,417 s), and
+ended 31 ps further from setup on global routes. The tree differs too, so
+not all of the difference is the margin's. Two clock nets of the spot now
+route without the trunk rule's width and spacing; whether they stay on M6
+and M7 is read by the routed clock check.
+
+Detailed route, iteration 0 only
+--------------------------------
+
+``make route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=0``, so that a
+routed database of this layout exists to read the routed clock tree from,
+in the time that was left: pin access 7:28, iteration 0 in 22:52, the
+stage in 33:02. Iteration 0 left 66,556 violations (run 20: 62,531; run
+18: 69,948), with 1,476,919 um of wire and 1,693,546 vias. This database is
+not a layout to sign off; the detailed route to zero violations is still
+to run.
+
+The routed clock tree
+---------------------
+
+``tests/check_clock.tcl`` in its routed mode on this 5_2_route.odb
+(extraction with the platform's rules, one session per corner):
+
+=============================== ===================== ===================== =====================
+Figure                          SS                    FF                    Run 18, SS (routed)
+=============================== ===================== ===================== =====================
+insertion (limit 350 ps)        329.1                 228.2                 378.0
+skew (limit 80 ps)              57.2                  43.8                  86.5
+transition (limit 60 ps)        54.3 at clk_leaf_99/A 50.3 at a flop's CLK  96.7 at clk_leaf_136
+trunk wire on M6/M7 (limit 95%) 89.6%, MISS           89.6%, MISS           78.3%
+=============================== ===================== ===================== =====================
+
+The trunk figure is 10,628 of 11,863 um of trunk wire on M6 and M7.
+
+Insertion, skew and transition hold on routed wires at both corners, the
+first time in this project. Against its own figures before routing
+(317.6 ps and 42.6 ps at SS), routing added 11.5 ps of insertion and
+14.6 ps of skew. The trunk
+share misses: 1,235 um of trunk wire are off M6 and M7, against 2,687 um
+in run 18. The check gives no figure per layer, and where those wires lie
+has not been read yet. The iteration-0 wires are the router's first try,
+and the later iterations reroute some nets, so these figures are to be read
+again on the closed route.
