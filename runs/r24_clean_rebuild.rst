@@ -158,7 +158,13 @@ first time in this project. Against its own figures before routing
 (317.6 ps and 42.6 ps at SS), routing added 11.5 ps of insertion and
 14.6 ps of skew. The trunk
 share misses: 1,235 um of trunk wire are off M6 and M7, against 2,687 um
-in run 18. The check gives no figure per layer, and where those wires lie
-has not been read yet. The iteration-0 wires are the router's first try,
+in run 18. A short reading of the same database outside the check (the 306 nets
+that keep the trunk rule and the two that lost it, wire shapes by layer)
+gives M4 512.5 um, M5 518.2 um, M3 152.3 um and M2 52.7 um off the trunk
+layers, about 4 um a net. It is spread thin: 85 nets have more than 5 um
+off M6 and M7, the most is 17.7 um (a gated clock net of bank 3's
+directory), and the two nets without the rule are not among the worst.
+This points at the wires that reach the trunk pins from M6, and not at
+a detour of a few nets; it has not been read pin by pin. The iteration-0 wires are the router's first try,
 and the later iterations reroute some nets, so these figures are to be read
 again on the closed route.
