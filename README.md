@@ -13,8 +13,8 @@ OpenROAD-flow-scripts and our own hooks.
 
 ![Placed layout](runs/layout.png)
 
-The picture is the final database of run 18 (`flow/layout_picture.py`,
-cells only, no wires): macros dark grey, directories red, queue, lookup
+The picture is run 24's database after the first iteration of its
+detailed route (`flow/layout_picture.py`, cells only, no wires): macros dark grey, directories red, queue, lookup
 and pending tables orange, read path green, response buffers blue, core
 ports magenta, fabric port and control cyan, crossbars olive.
 
