@@ -168,3 +168,8 @@ This points at the wires that reach the trunk pins from M6, and not at
 a detour of a few nets; it has not been read pin by pin. The iteration-0 wires are the router's first try,
 and the later iterations reroute some nets, so these figures are to be read
 again on the closed route.
+
+``tests/check_electrical.py`` on the same database: SLVT 5.57% of logic
+cells (7,387 of 132,723) and 5.14% of all standard cells, against run 18's
+4.50%; the repair on global routes made 1,087 of its 1,200 resizes
+threshold-voltage swaps.

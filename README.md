@@ -59,7 +59,7 @@ next. The open items are listed in
 | Setup and hold at SS and FF, all modes | no violation | run 18: setup misses at SS in `func` (above); hold -6.2 ps at SS, -13.5 ps at TT, -22.2 ps at FF in both modes | run 18, `signoff run` |
 | Insertion delay, skew | 350 ps, 80 ps | routed (after iteration 0 of the detailed route, not a closed route): 329.1 ps and 57.2 ps at SS, 228.2 ps and 43.8 ps at FF; before routing 317.6 ps and 42.6 ps at SS; run 18 with the earlier tree: 378.0 ps and 86.5 ps at SS (both over) | runs 24 and 18, `tests/check_clock.tcl` |
 | Clock trunk wire on M6/M7 | at least 95% | 89.6% (10,628 of 11,863 um), over, after iteration 0 of the detailed route; run 18: 78.3% | runs 24 and 18, `tests/check_clock.tcl` |
-| SLVT share of instances | at most 25% | 4.50% of logic cells, 4.52% of all standard cells | run 18, `tests/check_electrical.py` |
+| SLVT share of instances | at most 25% | 5.57% of logic cells, 5.14% of all standard cells (run 24, after iteration 0 of the detailed route); run 18: 4.50% | runs 24 and 18, `tests/check_electrical.py` |
 | Transition, data and clock | 100 ps, 60 ps | run 18: data over 100 ps at 4,268 pins at SS, 168 at TT, 122 at FF (`signoff`); clock 58.1 ps at the register pins at TT (`signoff`), but 96.7 ps at SS at the input of one leaf buffer, clk_leaf_136 (`tests/check_clock.tcl`); run 24's tree after iteration 0 of the detailed route: 54.3 ps at SS, 50.3 ps at FF | runs 18 and 24 |
 | Static IR drop per rail | 3% | 1.08% on VDD, 2.11% on VSS, at the assumed bumps of `signoff/power_sources.toml` (estimate: the SRAM's power is its Liberty view's) | run 18, `signoff run` |
 
