@@ -88,12 +88,16 @@ finish: eco
 	$(STAGE) finish --after eco --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	  $(ORFS) do-finish do-gds
 
-# Hand-off views from the final database
+# Hand-off views from the final database: a timing view for each corner, each in a session of
+# its own (flow/views.tcl), and the abstract LEF. The stock run target does not pass the
+# tool's exit code on, so the views go first and each must be there afterwards.
 views: finish
 	mkdir -p build/views
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc build/views/
-	$(ORFS) do-generate_abstract
-	cp $(RESULTS)/apurimac_l2.lef $(RESULTS)/apurimac_l2.lib build/views/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef build/views/
+	rm -f $(RESULTS)/apurimac_l2_slow.lib $(RESULTS)/apurimac_l2_fast.lib $(RESULTS)/apurimac_l2.lef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	cp $(RESULTS)/apurimac_l2.lef $(RESULTS)/apurimac_l2_slow.lib $(RESULTS)/apurimac_l2_fast.lib build/views/
 
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: finish

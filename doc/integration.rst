@@ -182,7 +182,11 @@ repository.
      - Abstract with pins on their edges, routing obstructions on M1 to M7
        and the ``VDD`` and ``VSS`` mesh on M8 and M9
    * - Liberty
-     - Timing model of the block's ports
+     - Timing models of the block's ports at the slow and the fast corner
+       (``apurimac_l2_slow.lib``, ``apurimac_l2_fast.lib``), each written in
+       a session with only its own corner loaded, from the final SDC without
+       its ``set_driving_cell`` commands, so that the chip level adds its
+       own drivers once
    * - Netlist
      - Final Verilog netlist with scan chains and clock tree
    * - SPEF
