@@ -23,7 +23,8 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
 # off, and with one thread, since the read stopped twice with ORD-2018 (a pin that is neither
 # an instance pin nor a port) at six and eight threads. The timer keeps one thread in this
 # session until the route: on run 18, its first update after the read crashed at four threads
-# (signal 11 in sta::ArrivalVisitor::enqueueRefPinInputDelays).
+# (signal 11 in sta::ArrivalVisitor::enqueueRefPinInputDelays), and on run 25 an update in the
+# repair session's global route crashed at seven in the same place.
 set_thread_count 1
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
@@ -179,9 +180,13 @@ if {$setup >= 0 && $hold >= 0} {
       lappend access_args $option $::env($name)
     }
   }
+  # Pin access and the detailed route run with every thread; the global route, which makes
+  # timing updates, with one (see flow/eco_repair.tcl)
   set_thread_count $::env(NUM_CORES)
   pin_access {*}$access_args
+  set_thread_count 1
   global_route -congestion_iterations 50
+  set_thread_count $::env(NUM_CORES)
   set unwired 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

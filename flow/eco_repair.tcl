@@ -37,21 +37,21 @@ foreach {name option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_
   }
 }
 pin_access {*}$access_args
+# The timer runs with one thread from here to the end of the session: its updates crashed with
+# several threads in sta::ArrivalVisitor::enqueueRefPinInputDelays, at the input delays with
+# a reference pin, in the ECO session on run 18 (four threads, signal 11) and in this session's
+# global route on run 25 (seven threads, ORD-2018 and signal 6). The global route and the repair
+# make timing updates.
+set_thread_count 1
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 # for each corner, as the ECO session reads them
-# The first timing update after the read runs with one thread too: in the ECO session on run
-# 18, that update crashed at four threads (signal 11 in
-# sta::ArrivalVisitor::enqueueRefPinInputDelays).
-set threads [thread_count]
-set_thread_count 1
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
 puts [format "eco_repair: setup WNS %.1f ps, hold WNS %.1f ps, %d transition and %d load misses before the repair" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-set_thread_count $threads
 
 # The netlist and placement before the repair, to write its changes after it
 proc eco_state {} {
