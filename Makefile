@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/physical.mk flow/core_size.tcl flow/macr
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/regions.tcl flow/release_regions.tcl flow/place_repair.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(PLACE_INPUTS) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
-ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_extract.tcl flow/eco_repair.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl
 FINISH_INPUTS := $(ECO_INPUTS) flow/final_report.tcl
 SIGNOFF := signoff/apurimac_l2.toml
 

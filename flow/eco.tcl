@@ -6,15 +6,8 @@
 # through with fill cells only.
 
 set eco_dir [file dirname [file normalize [info script]]]
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
-
+source $eco_dir/eco_load.tcl
 set block [ord::get_db_block]
-
-# Constraints with the built tree, read again as in the clock tree stage
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
 
 # Parasitics of the routed wires, extracted in a session of their own (eco_extract.tcl)
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \

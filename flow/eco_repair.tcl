@@ -9,13 +9,8 @@
 # ones that it makes or changes are estimated along their global routes.
 
 set eco_dir [file dirname [file normalize [info script]]]
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+source $eco_dir/eco_load.tcl
 set block [ord::get_db_block]
-
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
 
 set unwired 0
 foreach net [$block getNets] {
