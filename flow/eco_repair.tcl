@@ -70,91 +70,116 @@ proc eco_state {} {
 }
 set before [eco_state]
 
-global_route -start_incremental
-# The transition misses of the extracted wires stay: a transition and load repair ahead of the
-# setup repair took run 18's worst setup slack from -89.4 to -348.4 ps (1,061 buffers on 683
-# nets), where the setup repair alone had reached +10.1 ps.
+# The setup repair resizes cells, swaps threshold voltages and pins, and inserts and removes no
+# buffer, so that no net changes and the global routes of this session stand: with the global
+# router in its incremental mode, run 25's setup repair swung between -44 and -282 ps as each
+# changed net was routed again, and stopped after 180 iterations with GRT-0229 (an edge usage
+# of 65535, a count that went below zero). The transition misses of the extracted wires stay:
+# a transition and load repair ahead of the setup repair took run 18's worst setup slack from
+# -89.4 to -348.4 ps (1,061 buffers on 683 nets), where the setup repair alone had reached
+# +10.1 ps.
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(ECO_REPAIR_ITERATIONS) -verbose
-}
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 }
 
-# Only new and resized cells move in legalization; the cells before the repair are locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before insts $name]
-      && [lindex [dict get $before insts $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc eco_legalize {before} {
+  set block [ord::get_db_block]
+  # Only new and resized cells move in legalization; the cells before the repair are locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before insts $name]
+        && [lindex [dict get $before insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-if {[catch {detailed_placement} message]} {
-  # Where the new cells find no room beside locked ones, the old cells may move too; the ECO
-  # session routes again the nets of every cell that moved.
-  puts "eco_repair: legalization around the locked cells failed, legalized again with every cell free"
+  if {[catch {detailed_placement} message]} {
+    # Where the new cells find no room beside locked ones, the old cells may move too; the ECO
+    # session routes again the nets of every cell that moved.
+    puts "eco_repair: legalization around the locked cells failed, legalized again with every cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set locked {}
-  detailed_placement
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts [format "eco_repair: setup WNS %.1f ps, hold WNS %.1f ps after the repair, estimated" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# The changes, as commands that the ECO session runs on the routed database (eco.tcl): new
-# nets, new cells, new masters and places, new pin connections, then removed cells and nets
-set after [eco_state]
-set lines {}
-set counts [dict create nets 0 cells 0 masters 0 places 0 pins 0 removed_cells 0 removed_nets 0]
-dict for {name _} [dict get $after nets] {
-  if {![dict exists $before nets $name]} {
-    lappend lines [list eco_net $name]
-    dict incr counts nets
+proc eco_write_changes {before} {
+  set block [ord::get_db_block]
+  # The changes, as commands that the ECO session runs on the routed database (eco.tcl): new
+  # nets, new cells, new masters and places, new pin connections, then removed cells and nets
+  set after [eco_state]
+  set lines {}
+  set counts [dict create nets 0 cells 0 masters 0 places 0 pins 0 removed_cells 0 removed_nets 0]
+  dict for {name _} [dict get $after nets] {
+    if {![dict exists $before nets $name]} {
+      lappend lines [list eco_net $name]
+      dict incr counts nets
+    }
+  }
+  dict for {name now} [dict get $after insts] {
+    lassign $now master x y orient
+    if {![dict exists $before insts $name]} {
+      lappend lines [list eco_cell $name $master $x $y $orient]
+      dict incr counts cells
+      continue
+    }
+    set was [dict get $before insts $name]
+    if {[lindex $was 0] ne $master} {
+      lappend lines [list eco_master $name $master]
+      dict incr counts masters
+    }
+    if {[lrange $was 1 end] ne [list $x $y $orient]} {
+      lappend lines [list eco_place $name $x $y $orient]
+      dict incr counts places
+    }
+  }
+  dict for {pin net} [dict get $after pins] {
+    if {![dict exists $before pins $pin] || [dict get $before pins $pin] ne $net} {
+      lappend lines [list eco_pin $pin $net]
+      dict incr counts pins
+    }
+  }
+  dict for {name _} [dict get $before insts] {
+    if {![dict exists $after insts $name]} {
+      lappend lines [list eco_remove_cell $name]
+      dict incr counts removed_cells
+    }
+  }
+  dict for {name _} [dict get $before nets] {
+    if {![dict exists $after nets $name]} {
+      lappend lines [list eco_remove_net $name]
+      dict incr counts removed_nets
+    }
+  }
+  set out [open $::env(RESULTS_DIR)/5_3_eco_changes.tcl w]
+  puts $out "# Written by flow/eco_repair.tcl: the timing repair's changes, run by flow/eco.tcl"
+  puts $out [join $lines \n]
+  close $out
+  puts "eco_repair: changes written: $counts"
+}
+
+# The setup repair's changes are written first, so that they stand if the hold repair stops
+eco_legalize $before
+puts [format "eco_repair: setup WNS %.1f ps, hold WNS %.1f ps after the setup repair, estimated" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+eco_write_changes $before
+
+# The hold repair inserts buffers, whose nets the global router routes in its incremental mode
+if {[sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
+    puts "eco_repair: the hold repair stopped ($message); the setup repair's changes stand alone"
+  } else {
+    eco_legalize $before
+    puts [format "eco_repair: setup WNS %.1f ps, hold WNS %.1f ps after the hold repair, estimated" \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    eco_write_changes $before
   }
 }
-dict for {name now} [dict get $after insts] {
-  lassign $now master x y orient
-  if {![dict exists $before insts $name]} {
-    lappend lines [list eco_cell $name $master $x $y $orient]
-    dict incr counts cells
-    continue
-  }
-  set was [dict get $before insts $name]
-  if {[lindex $was 0] ne $master} {
-    lappend lines [list eco_master $name $master]
-    dict incr counts masters
-  }
-  if {[lrange $was 1 end] ne [list $x $y $orient]} {
-    lappend lines [list eco_place $name $x $y $orient]
-    dict incr counts places
-  }
-}
-dict for {pin net} [dict get $after pins] {
-  if {![dict exists $before pins $pin] || [dict get $before pins $pin] ne $net} {
-    lappend lines [list eco_pin $pin $net]
-    dict incr counts pins
-  }
-}
-dict for {name _} [dict get $before insts] {
-  if {![dict exists $after insts $name]} {
-    lappend lines [list eco_remove_cell $name]
-    dict incr counts removed_cells
-  }
-}
-dict for {name _} [dict get $before nets] {
-  if {![dict exists $after nets $name]} {
-    lappend lines [list eco_remove_net $name]
-    dict incr counts removed_nets
-  }
-}
-set out [open $::env(RESULTS_DIR)/5_3_eco_changes.tcl w]
-puts $out "# Written by flow/eco_repair.tcl: the timing repair's changes, run by flow/eco.tcl"
-puts $out [join $lines \n]
-close $out
-puts "eco_repair: changes written: $counts"
