@@ -249,3 +249,13 @@ beside this table.
      - none, once one clock net lost its trunk rule in each global route
      - 66,556 router violations after iteration 0
      - 60%
+   * - ``r25_clean_route.rst``
+     - GDS and whole sign-off run (``make signoff``, ECO without repair): run 24's global route routed to no violation in ten iterations
+     - 100,034
+     - 132,723
+     - -92.4 at SS (func); +334.0 (shift)
+     - -15.26
+     - -16.5 at FF
+     - none (run 24)
+     - 0 router violations; 2 DRC (V1.S.2) in 169 of 841 windows
+     - 59.6%

@@ -13,55 +13,48 @@ OpenROAD-flow-scripts and our own hooks.
 
 ![Placed layout](runs/layout.png)
 
-The picture is run 24's database after the first iteration of its
-detailed route (`flow/layout_picture.py`, cells only, no wires): macros dark grey, directories red, queue, lookup
+The picture is run 25's final database, routed with no violation
+(`flow/layout_picture.py`, cells only, no wires): macros dark grey, directories red, queue, lookup
 and pending tables orange, read path green, response buffers blue, core
 ports magenta, fabric port and control cyan, crossbars olive.
 
 **Status: not signed off.** The RTL is frozen at commit 90ca7f8 and the
 outline is fixed (die 284.688 x 285.120 um, 81,170 um2; doc/plan.rst, RTL
-freeze). Run 18 took run 14's global route through a detailed route
-stopped after iteration 6, the ECO without its repair, the finish and a
-whole `signoff run` in both modes: it is the first GDS, with 1,035 routing
-violations, setup -89.4 ps at SS and hold -22.2 ps at FF
-(`runs/r18_first_gds.rst`). Sign-off is open on routing, DRC, LVS, slack,
-electrical, rtl and record; the other checks pass on that layout. The rtl
-item is a fault of the command: its verdict on the same netlist changes
-with its random seed, and `equiv` stands in (`signoff/pending`).
+freeze). Run 25 is the first layout routed clean: run 24's global route
+(run 23's layout built again from an empty build folder) took ten
+iterations of the detailed router to zero violations, and `make signoff`
+took it, with the ECO placing fill cells only, through the GDS, a whole
+`signoff run` in both modes and the project's own checks
+(`runs/r25_clean_route.rst`). Routing, LVS and the rtl check pass on it,
+DRC finds 2 via-spacing markers in the windows that the deck ran on, and
+sign-off is open on slack (setup -92.4 ps at SS in `func`, hold -16.5 ps at
+FF), electrical (269 pins over the data transition limit at SS), drc and
+record. The routed clock tree meets insertion and skew and misses clock
+transition (68.5 ps at one leaf buffer's input) and the trunk share (78.0%
+on M6/M7). The rtl item is a fault of the command: its verdict on one
+netlist has followed its random seed, and `equiv` stands in
+(`signoff/pending`).
 
-The ECO's repair now runs in a session of its own and completes on run
-18's routed database, from -89.4 to +10.1 ps setup by its own timer
-(`runs/r21_eco_repair_session.rst`); the ECO has not yet been run to its
-end on the full design. The layout to close is run 23's: run 19's
-placement with buffered scan outputs and a clock tree that meets its
-insertion, skew and transition limits before routing
-(`runs/r22_clock_tree_trials.rst`). Run 24 built it again from an empty
-build folder, through the global route, with run 23's figures up to its
-first global route (`runs/r24_clean_rebuild.rst`); its repair on global routes, which
-now aims 20% below the transition limits, ends 21.8 ps short of setup.
-After the first iteration of its detailed route, the routed clock tree
-meets its insertion, skew and transition limits at SS and FF and misses the
-trunk share (89.6% on M6/M7). The detailed route to zero violations is
-next. The open items are listed in
-`signoff/pending`.
+The ECO's repair on the routed database is the next step. The open items
+are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | -1.9 ps after the placement repair (run 19, ideal clocks); on the routed layout of run 18 without ECO repair, -89.4 ps at SS in `func` (TNS -23.53 ns), +140.0 ps at TT, +211.3 ps at FF; `shift` +415.5 ps at SS | runs 19 and 18 |
+| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | -1.9 ps after the placement repair (run 19, ideal clocks); on run 25's routed layout without ECO repair, -92.4 ps at SS in `func` (TNS -15.26 ns), +141.7 ps at TT, +209.2 ps at FF; `shift` +334.0 ps at SS | runs 19 and 25 |
 | Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency` |
 | Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload` |
 | Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 12 synthesis (frozen RTL) |
 | Starting utilization | 54% | 53.9% at the fixed outline, 59% after the clock tree | run 12 |
 | Line and branch coverage | 90% | passes, in CI since commit 7412ee6 | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
-| Setup and hold at SS and FF, all modes | no violation | run 18: setup misses at SS in `func` (above); hold -6.2 ps at SS, -13.5 ps at TT, -22.2 ps at FF in both modes | run 18, `signoff run` |
-| Insertion delay, skew | 350 ps, 80 ps | routed (after iteration 0 of the detailed route, not a closed route): 329.1 ps and 57.2 ps at SS, 228.2 ps and 43.8 ps at FF; before routing 317.6 ps and 42.6 ps at SS; run 18 with the earlier tree: 378.0 ps and 86.5 ps at SS (both over) | runs 24 and 18, `tests/check_clock.tcl` |
-| Clock trunk wire on M6/M7 | at least 95% | 89.6% (10,628 of 11,863 um), over, after iteration 0 of the detailed route; run 18: 78.3% | runs 24 and 18, `tests/check_clock.tcl` |
-| SLVT share of instances | at most 25% | 5.57% of logic cells, 5.14% of all standard cells (run 24, after iteration 0 of the detailed route); run 18: 4.50% | runs 24 and 18, `tests/check_electrical.py` |
-| Transition, data and clock | 100 ps, 60 ps | run 18: data over 100 ps at 4,268 pins at SS, 168 at TT, 122 at FF (`signoff`); clock 58.1 ps at the register pins at TT (`signoff`), but 96.7 ps at SS at the input of one leaf buffer, clk_leaf_136 (`tests/check_clock.tcl`); run 24's tree after iteration 0 of the detailed route: 54.3 ps at SS, 50.3 ps at FF | runs 18 and 24 |
-| Static IR drop per rail | 3% | 1.08% on VDD, 2.11% on VSS, at the assumed bumps of `signoff/power_sources.toml` (estimate: the SRAM's power is its Liberty view's) | run 18, `signoff run` |
+| Setup and hold at SS and FF, all modes | no violation | run 25: setup misses at SS in `func` (above); hold -1.8 ps at SS, -8.1 ps at TT, -16.5 ps at FF (363 endpoints, TNS -1.39 ns) in both modes | run 25, `signoff run` |
+| Insertion delay, skew | 350 ps, 80 ps | 341.4 ps and 62.6 ps at SS, 240.0 ps and 49.9 ps at FF, on the routed layout; run 18 with the earlier tree: 378.0 ps and 86.5 ps at SS (both over) | runs 25 and 18, `tests/check_clock.tcl` |
+| Clock trunk wire on M6/M7 | at least 95% | 78.0% (9,447 of 12,109 um), over; 89.6% after iteration 0 of the same route (run 24); run 18: 78.3% | runs 25 and 24, `tests/check_clock.tcl` |
+| SLVT share of instances | at most 25% | 5.57% of logic cells, 5.51% of all standard cells; run 18: 4.50% | runs 25 and 18, `tests/check_electrical.py` |
+| Transition, data and clock | 100 ps, 60 ps | run 25: data over 100 ps at 269 pins at SS, 93 at TT, 73 at FF (`signoff`; run 18: 4,268 at SS); clock 44.3 ps at the register pins (`signoff`), but 68.5 ps at SS and 64.3 ps at FF at the input of one leaf buffer, clk_leaf_99 (`tests/check_clock.tcl`) | runs 25 and 18 |
+| Static IR drop per rail | 3% | 1.10% on VDD, 2.11% on VSS, at the assumed bumps of `signoff/power_sources.toml` (estimate: the SRAM's power is its Liberty view's) | run 25, `signoff run` |
 
 Figures that rest on the SRAM macro's timing, which has only a typical
 view, are estimates.
@@ -90,19 +83,27 @@ repair went on past it, and the number of threads set its time: 1,416
 iterations in 24 minutes at ten threads, against 1,010 in about 80 minutes
 at three in run 19. `make eco` is the timing ECO on
 the routed database (`flow/eco.tcl`). It extracts the routed wires in a
-session of its own. A second session (`flow/eco_repair.tcl`) takes the
-detailed wires off its copy, routes it globally as the global-route stage
-does, and repairs setup and then hold with the extracted parasitics on the
-nets that it does not touch. It leaves transition and load alone: a
-transition repair ahead of the setup repair took run 18's worst setup slack
-from -89.4 to -348.4 ps. Both sessions read the parasitics and make their
-first timing update with one thread, since that update crashed at four
-threads on run 18 (signal 11 in the timer). It writes its changes as
-commands (`5_3_eco_changes.tcl`), which the ECO session runs on the routed
-database. Only the nets of new, resized or moved cells and the nets whose
-pins changed are then routed again, and the fill cells are placed. The
-kit's platform has no metal fill rules, so the GDS has fill cells but no
-metal fill.
+session of its own. Both of its timing sessions read the libraries, the
+database and the constraints file once (`flow/eco_load.tcl`): read over the
+flow's written SDC, the input delays with reference pins stopped the timer
+(ORD-2018). A second session (`flow/eco_repair.tcl`) takes the detailed
+wires off its copy, routes it globally as the global-route stage does, and
+repairs setup with the extracted parasitics on the nets that it does not
+touch. The setup repair resizes cells and swaps threshold voltages and
+pins, but inserts and removes no buffer: with new nets routed again in the
+global router's incremental mode, run 25's repair swung between -44 and -282 ps
+and then stopped on a negative edge usage (GRT-0229). Its changes are
+written, and the hold repair, which inserts buffers, follows with the
+incremental global route; its changes replace the first ones only if it
+completes. It leaves transition and load alone: a transition repair ahead
+of the setup repair took run 18's worst setup slack from -89.4 to
+-348.4 ps. The timer runs with one thread in both sessions, since its
+updates crashed with several (signal 11 on run 18). The changes are
+written as commands (`5_3_eco_changes.tcl`), which the ECO session runs on
+the routed database. Only the nets of new, resized or moved cells and the
+nets whose pins changed are then routed again, and the fill cells are
+placed. The kit's platform has no metal fill rules, so the GDS has fill
+cells but no metal fill.
 
 Three settings bound the time of a run, and each is part of the key of the
 stages it changes: `DETAILED_ROUTE_END_ITERATION=N` stops the detailed
