@@ -191,20 +191,40 @@ if {$setup >= 0 && $hold >= 0} {
   global_connect
   # The router can stop on a pin without an access point (DRT-1231) on a net that was not
   # touched, whose old wire blocks the access. That net loses its wire too, and the route is
-  # run again, at most three times.
+  # run again, at most eight times. The error that the router raises is its bare code; the pin
+  # is named in its message, which this session's log holds (the run target writes it as
+  # 5_3_eco.log).
   # The route stage's bound on the router's iterations holds here too.
   set route_args {}
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
+  proc eco_pin_without_access {message} {
+    set pattern {Pin (\S+) does not have access point}
+    if {[regexp $pattern $message -> pin]} {
+      return $pin
+    }
+    set log [file join $::env(LOG_DIR) 5_3_eco.log]
+    if {![file exists $log]} {
+      return ""
+    }
+    set in [open $log]
+    set text [read $in]
+    close $in
+    set found [regexp -all -inline "DRT-1231\\\] $pattern" $text]
+    return [expr {[llength $found] ? [lindex $found end] : ""}]
+  }
+  set tried {}
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
                    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args} message]} {
       break
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      error "eco: detailed route failed: $message"
+    set pin [eco_pin_without_access $message]
+    if {$attempt >= 8 || $pin eq "" || $pin in $tried} {
+      error "eco: detailed route failed: $message (pin without access: '$pin')"
     }
+    lappend tried $pin
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
