@@ -130,10 +130,109 @@ later iterations moved trunk wire off M6 and M7. On the final database the
 878 um on M5, 299 um on M3 and 151 um on M2; 196 nets have more than 5 um
 off M6/M7, the most 43.0 um (clk_trunk_84_net).
 
+ECO with its repair
+-------------------
+
+``make eco NUM_CORES=7|8 DETAILED_ROUTE_END_ITERATION=10 ECO_REPAIR=1`` on a
+copy of the build folder after the route, four times, each try mending
+what stopped the one before:
+
+========================= ===================================================
+Try (commit)              Where it stopped
+========================= ===================================================
+1 (c6954f6)               repair session, global route, seven threads:
+                          ORD-2018 in
+                          sta::ArrivalVisitor::enqueueRefPinInputDelays,
+                          then signal 6
+2 (bac30ec, timer on one  ECO session, first timing update, one thread:
+thread)                   ORD-2018 in the same place
+3 (a888443, constraints   repair session, setup repair, iteration 180:
+read once)                GRT-0229 (an edge usage of 65535); the worst
+                          slack swung between -44 and -282 ps as changed
+                          nets were routed again
+4 (c525b9a, setup repair  ECO session, detailed route, 1:21 into
+by sizing only,           iteration 0: DRT-1231, no access point on the scan
+``ECO_REPAIR_ITERATIONS`` enable pin of u_response_crossbar.beat_front[212],
+= 400)                    a flop in the south crossbar box whose nets the
+                          repair had not touched; the retry did not start,
+                          since the router's error carries only its code
+========================= ===================================================
+
+Try 2 showed that the crash of try 1 did not come from the threads: the
+session had read the flow's 5_1_grt.sdc and then the constraints file over
+it, and both hold the port budgets as input delays with reference pins.
+From try 3 on the constraints are read once (``flow/eco_load.tcl``), and
+the crash has not come back.
+
+Try 4's repair session, by the ECO's own timer with the extracted
+parasitics on the nets that it did not touch:
+
+- before: setup -92.4 ps (1,058 endpoints), hold -19.9 ps (1,340 endpoints
+  within the 3 ps margin), 269 transition misses;
+- setup repair, 423 iterations: 550 cells resized, 460 of them to a faster
+  threshold voltage, and pin swaps on 26; setup -11.4 ps, estimated;
+- hold repair: 1,343 buffers; hold +3.0 ps and setup still -11.4 ps,
+  estimated;
+- changes: 1,343 new cells and nets, 516 new masters, 49 cells moved by
+  legalization, 6,775 pin connections. The ECO session removed the wires
+  of 2,599 nets and had 3,942 nets to route.
+
+Try 4's changes were then applied and routed by a copy of ``flow/eco.tcl``
+at commit 2022771, whose route retries on a pin without an access point,
+with the extraction and the repair session left out and their outputs of
+try 4 kept (the copy is not in the repository, and its result is not a
+stage of ``make``), at 14 threads:
+
+- the route stopped once on the same pin; the wire of its net (net15720,
+  12 scan enable pins) was removed and the route run again;
+- iterations 0 to 9 left 10,600, 951, 726, 53, 24, 14, 11, 11, 5 and 5
+  violations (24:11 for the router). The five are in the north strip
+  above bank 1's west SRAM, x 87-97 um, y 246-250 um: an M6 short between
+  two signal nets, a V4 cut spacing between a directory group's gated
+  clock and a leaf clock net, and three M7 shapes of clk_branch_97_net;
+- the finish's report (``do-finish do-gds`` run by hand on that database):
+  setup -57.8 ps (224 endpoints, TNS -4.41 ns), hold -2.6 ps (11
+  endpoints), 240 transition misses, in the flow's own view. The repair's
+  estimate had been -11.4 ps: the 3,942 nets routed again came out slower
+  than their global routes.
+
+A whole ``signoff run signoff/apurimac_l2.toml -j 14`` on that GDS (by
+hand, not through ``make signoff``):
+
+============================== ============================================
+Figure                         Run 25 with the ECO's repair
+============================== ============================================
+setup WNS, func                -57.8 ps at SS (224 of 43,310 endpoints,
+                               TNS -4.41 ns); TT, FF and shift met
+hold WNS                       -1.6 ps at FF in both modes (2 endpoints);
+                               SS and TT met
+data transition over 100 ps    240 pins at SS, 97 at TT, 77 at FF; worst
+                               461 ps at wire23698/A
+LVS                            1 short (_008681_ to net14758) and 1 open
+                               (clk_branch_97_net: clk_leaf_563/A does not
+                               reach clk_leaf_566/A), the router's five
+                               violations
+routing                        1 open, 1 short and 361 rule markers
+                               (M6 spacing 336, M7 spacing 20, M6 corner
+                               spacing 2, M7 minimum area 2, M6 end of
+                               line 1), where the router counted 5;
+                               318 of the 363 lie in the north strip
+                               (y over 225 um), and 362 name a clock net
+                               (without the repair: none)
+parasitics                     fails on the open clock net
+DRC                            the same 2 V1.S.2 markers in the same 169
+                               windows
+============================== ============================================
+
 Decision
 --------
 
-This layout is the first one routed clean. What stays open on it is
-timing (setup at SS in func, hold at every corner), the transition misses
-of data and clock, the trunk share and two via-spacing markers. The ECO's
-repair on this database is the next step.
+Run 25 without the ECO's repair is the first layout routed clean, and the
+one that ``make signoff`` built end to end. With the repair, setup at SS
+went from -92.4 to -57.8 ps and hold at FF from -16.5 to -1.6 ps, at the
+cost of an open clock branch net, a short and 361 routing rule markers
+(the router counted five violations). Next: the ECO stage run through ``make`` with the retry on pins
+without access, a second ECO round from its extracted result (the repair's
+estimate was 46 ps better than the routed result), the routing of the
+trunk held on M6/M7 through the detailed router's later iterations, and the
+transition misses.

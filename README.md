@@ -35,8 +35,12 @@ on M6/M7). The rtl item is a fault of the command: its verdict on one
 netlist has followed its random seed, and `equiv` stands in
 (`signoff/pending`).
 
-The ECO's repair on the routed database is the next step. The open items
-are listed in `signoff/pending`.
+The ECO's repair on this routed database, its changes applied and routed
+by hand after the ECO stage stopped in its route (not yet a product of
+`make`), took setup at SS to -57.8 ps and hold at FF to -1.6 ps, and left
+an open on a clock branch net, a short and 361 routing rule markers (the
+router counted five violations). The
+open items are listed in `signoff/pending`.
 
 ## Targets and results
 
