@@ -253,9 +253,9 @@ beside this table.
      - GDS and whole sign-off run (``make signoff``, ECO without repair): run 24's global route routed to no violation in ten iterations
      - 100,034
      - 132,723
-     - -92.4 at SS (func); +334.0 (shift)
-     - -15.26
-     - -16.5 at FF
+     - -92.4 at SS (func); +334.0 (shift); -57.8 with the ECO's repair, routed by hand
+     - -15.26; -4.41 with the repair
+     - -16.5 at FF; -1.6 with the repair
      - none (run 24)
-     - 0 router violations; 2 DRC (V1.S.2) in 169 of 841 windows
+     - 0 router violations; 2 DRC (V1.S.2) in 169 of 841 windows; with the repair, 1 open, 1 short and 361 routing rule markers
      - 59.6%

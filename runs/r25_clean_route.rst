@@ -224,6 +224,14 @@ DRC                            the same 2 V1.S.2 markers in the same 169
                                windows
 ============================== ============================================
 
+The project's own checks on that database (``tests/own_checks.sh``, by
+hand): the four-state reset run, the floorplan and scan check, the scan
+shift through all nine chains and the SLVT share (5.84% of logic cells,
+5.75% of all standard cells) passed. ``tests/check_clock.tcl`` failed: one
+clock driver's net, the open clk_branch_97_net, has no full parasitics,
+so insertion, skew and transition were not measured, and the trunk share
+read 77.7% (9,411 of 12,105 um).
+
 Decision
 --------
 
