@@ -203,9 +203,11 @@ hand, not through ``make signoff``):
 Figure                         Run 25 with the ECO's repair
 ============================== ============================================
 setup WNS, func                -57.8 ps at SS (224 of 43,310 endpoints,
-                               TNS -4.41 ns); TT, FF and shift met
+                               TNS -4.41 ns), +158.3 ps at TT, +219.7 ps
+                               at FF; shift +334.0 ps at SS
 hold WNS                       -1.6 ps at FF in both modes (2 endpoints);
-                               SS and TT met
+                               +13.1 ps at SS, +7.5 ps at TT
+static IR drop                 2.11% on VSS
 data transition over 100 ps    240 pins at SS, 97 at TT, 77 at FF; worst
                                461 ps at wire23698/A
 LVS                            1 short (_008681_ to net14758) and 1 open
