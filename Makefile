@@ -20,11 +20,12 @@ FLOORPLAN_INPUTS := flow/config.mk flow/physical.mk flow/core_size.tcl flow/macr
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/regions.tcl flow/release_regions.tcl flow/place_repair.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(PLACE_INPUTS) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
-ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl
+ECO_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/eco_prepare.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_load.tcl
 FINISH_INPUTS := $(ECO_INPUTS) flow/final_report.tcl
 SIGNOFF := signoff/apurimac_l2.toml
 
-.PHONY: all setup synth floorplan place global_place cts grt route eco finish views signoff test ci model clean
+.PHONY: all setup synth floorplan place global_place cts grt route eco_repair eco finish views signoff test ci model clean
 
 all: finish
 
@@ -75,12 +76,20 @@ route: grt
 	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_2_route.odb -- \
 	  $(ORFS) do-5_2_route
 
-# Timing ECO on the routed database, then fill cells; writes 5_route.odb for the finish.
-# ECO_REPAIR=0 leaves the repair out and places the fill cells only. The
-# stock run target does not pass the tool's exit code on, so the old outputs go first and a
-# failed ECO leaves none.
-eco: route
-	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --settings DETAILED_ROUTE_END_ITERATION ECO_REPAIR ECO_REPAIR_ITERATIONS --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
+# Extraction and timing repair for the ECO (flow/eco_prepare.tcl): the parasitics of the routed
+# database and the repair's changes as commands. ECO_REPAIR=0 leaves the repair out, so that the
+# ECO places the fill cells only. The stock run target does not pass the tool's exit code on,
+# so the old outputs go first and a failed step leaves none.
+eco_repair: route
+	$(STAGE) eco_repair --after route --inputs $(ECO_REPAIR_INPUTS) --settings ECO_REPAIR ECO_REPAIR_ITERATIONS \
+	  --outputs $(RESULTS)/5_3_eco.spef $(RESULTS)/5_3_eco_changes.tcl -- \
+	  bash -c 'rm -f $(RESULTS)/5_3_eco.spef $(RESULTS)/5_3_eco_changes.tcl && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_prepare.tcl RUN_LOG_NAME_STEM=5_3_eco_repair'
+
+# The ECO on the routed database (flow/eco.tcl): the repair's changes, the route of the nets
+# that they touch, then fill cells; writes 5_route.odb for the finish
+eco: eco_repair
+	$(STAGE) eco --after eco_repair --inputs $(ECO_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco'
 

@@ -1,17 +1,15 @@
 # Timing ECO on the routed database, then fill cells
-# Reads 5_2_route.odb with the parasitics extracted from it, and repairs the setup and hold
-# misses that are left with the constraints as sign-off reads them. Cells that were there before
-# stay where they are, and only the nets whose pins changed or moved are routed again. Fill cells
-# follow, and 5_route.odb is written for the finish. Where nothing misses, the database passes
-# through with fill cells only.
+# Reads 5_2_route.odb with the parasitics extracted from it, and applies the changes of the timing
+# repair (both written by the stage ahead, flow/eco_prepare.tcl), which repair the setup and
+# hold misses that are left with the constraints as sign-off reads them. Cells that were there
+# before stay where they are, and only the nets whose pins changed or moved are routed again.
+# Fill cells follow, and 5_route.odb is written for the finish. Where the repair changed
+# nothing, the database passes through with fill cells only.
 
 set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/eco_load.tcl
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, extracted in a session of their own (eco_extract.tcl)
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-  $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
 # Read for each corner, since one read without a corner left the fast corner's hold a few ps
 # off, and with one thread, since the read stopped twice with ORD-2018 (a pin that is neither
 # an instance pin nor a port) at six and eight threads. The timer keeps one thread in this
@@ -21,6 +19,49 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
 set_thread_count 1
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+}
+
+proc eco_wires_through_def {block} {
+  set full $::env(RESULTS_DIR)/5_3_eco_wires_full.def
+  set nets $::env(RESULTS_DIR)/5_3_eco_wires.def
+  write_def $full
+  # The header and the NETS section only
+  set in [open $full]
+  set out [open $nets w]
+  set inside 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^NETS\M} $line]} {
+      set inside 1
+    }
+    if {$inside || [regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS)\M} $line]} {
+      puts $out $line
+    }
+    if {[regexp {^END NETS\M} $line]} {
+      set inside 0
+    }
+  }
+  puts $out "END DESIGN"
+  close $in
+  close $out
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr routed
+    }
+  }
+  read_def -floorplan_initialize $nets
+  set read 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr read
+    }
+  }
+  if {$read != $routed} {
+    error "eco: $read of $routed routed nets were read back from DEF"
+  }
+  file delete $full $nets
+  puts "eco: wires of $routed nets read back from DEF"
 }
 
 proc eco_report {label} {
@@ -35,13 +76,22 @@ proc eco_report {label} {
 lassign [eco_report "routed, extracted"] setup hold
 puts "eco: [sta::max_slew_violation_count] pins over the transition limit, [sta::max_capacitance_violation_count] over the load limit"
 
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: no setup or hold miss, nothing to repair"
-} elseif {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
-  # A run that has to reach the GDS in a bounded time can leave the repair out: the misses
-  # stay, and are reported again in the final report and by sign-off
-  puts "eco: repair left out (ECO_REPAIR=0); the misses above stay"
+set changes $::env(RESULTS_DIR)/5_3_eco_changes.tcl
+set in [open $changes]
+set commands [llength [lsearch -all -regexp [split [read $in] \n] {^eco_}]]
+close $in
+puts "eco: $commands changes from the repair"
+
+if {$commands == 0} {
+  puts "eco: no change to apply; the misses above, if any, stay"
 } else {
+  # The routed wires, written to DEF and read back, so that the router sees the clock trunk's
+  # wires as sign-off's routing check does, which reads them from DEF. The ECO's route on run
+  # 25 laid signal wires beside the trunk's wires on M6 and M7, and sign-off found 356 spacing
+  # misses there (Metal Spacing); the router had counted 5 violations at its end, and
+  # drt::check_drc on the ECO's database as written found none of the 77 such misses that it
+  # found in a box of the north strip on the same wires read back from DEF.
+  eco_wires_through_def $block
   # Cells and places before the repair, to find the nets that need new wires
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -66,12 +116,7 @@ if {$setup >= 0 && $hold >= 0} {
     }
   }
 
-  # The repair runs in a session of its own (eco_repair.tcl), on global routes of the database
-  # without its detailed wires, and writes its changes as commands, which run here
-  set changes $::env(RESULTS_DIR)/5_3_eco_changes.tcl
-  file delete $changes
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $eco_dir/eco_repair.tcl >@ stdout 2>@ stderr
+  # The repair's changes (eco_repair.tcl, run by the stage ahead) are commands, which run here
   proc eco_find {kind name} {
     set object [[ord::get_db_block] find$kind $name]
     if {$object eq "NULL"} {

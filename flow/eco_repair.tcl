@@ -1,4 +1,4 @@
-# Timing repair of the ECO (flow/eco.tcl), in a session of its own
+# Timing repair of the ECO, in a session of its own that flow/eco_prepare.tcl runs
 # Reads the routed database with the parasitics extracted from it, and writes the repair's
 # changes to the netlist and the placement as commands (5_3_eco_changes.tcl), which the ECO
 # session runs on the routed database. The detailed wires are taken off in this session
@@ -158,7 +158,9 @@ proc eco_write_changes {before} {
       dict incr counts removed_nets
     }
   }
-  set out [open $::env(RESULTS_DIR)/5_3_eco_changes.tcl w]
+  # ECO_CHANGES is the name that flow/eco_prepare.tcl gives the file until the session has ended
+  set name [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : "$::env(RESULTS_DIR)/5_3_eco_changes.tcl"}]
+  set out [open $name w]
   puts $out "# Written by flow/eco_repair.tcl: the timing repair's changes, run by flow/eco.tcl"
   puts $out [join $lines \n]
   close $out
