@@ -108,9 +108,11 @@ views: finish
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 	cp $(RESULTS)/apurimac_l2.lef $(RESULTS)/apurimac_l2_slow.lib $(RESULTS)/apurimac_l2_fast.lib build/views/
 
-# Full sign-off from a clean checkout, with the project's own checks
+# Full sign-off from a clean checkout, with the project's own checks. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv, the baseline of sign-off's record check.
+SIGNOFF_ARGS ?=
 signoff: finish
-	signoff run $(SIGNOFF) -j $(NUM_CORES) 2>&1 | tee build/signoff.log
+	signoff run $(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log
 	NUM_CORES=$(NUM_CORES) bash tests/own_checks.sh 2>&1 | tee build/own_checks.log; [ "$${PIPESTATUS[0]}" -eq 0 ]
 
 # Protocol models, outside CI

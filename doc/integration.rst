@@ -186,7 +186,10 @@ repository.
        (``apurimac_l2_slow.lib``, ``apurimac_l2_fast.lib``), each written in
        a session with only its own corner loaded, from the final SDC without
        its ``set_driving_cell`` commands, so that the chip level adds its
-       own drivers once
+       own drivers once. Written from run 25's final database (routed
+       without the ECO's repair): 1,256 port pins in each; clock to
+       ``core0_rsp_data[0]`` 387 ps at SS (0.63 V, 100 C) and 250 ps at FF
+       (0.77 V, 0 C) into 1.44 fF
    * - Netlist
      - Final Verilog netlist with scan chains and clock tree
    * - SPEF
