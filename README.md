@@ -76,7 +76,7 @@ installs rumur from Debian for the protocol models.
 | Command | What it does |
 |---|---|
 | `make test` | the checks of every landing (`tests/ci.sh`): reference model, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, its messages, `signoff run --early`, and the floorplan and scan check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages; each is redone only when the content of the files that its own steps read changes, or an earlier stage was redone |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco_repair`, `eco`, `finish` | flow stages; each is redone only when the content of the files that its own steps read changes, or an earlier stage was redone |
 | `make model` | the Murphi protocol models, outside CI |
 | `make views`, `make signoff` | hand-off views in build/views, and the whole build to GDS with `signoff run` and the project's own checks (`tests/own_checks.sh`) |
 
@@ -85,12 +85,14 @@ M6 and M7 by `flow/route_layers.tcl`. The repair on global routes is given an
 iteration bound (`GRT_REPAIR_ITERATIONS` in `flow/route.mk`), but run 20's
 repair went on past it, and the number of threads set its time: 1,416
 iterations in 24 minutes at ten threads, against 1,010 in about 80 minutes
-at three in run 19. `make eco` is the timing ECO on
-the routed database (`flow/eco.tcl`). It extracts the routed wires in a
-session of its own. Both of its timing sessions read the libraries, the
-database and the constraints file once (`flow/eco_load.tcl`): read over the
-flow's written SDC, the input delays with reference pins stopped the timer
-(ORD-2018). A second session (`flow/eco_repair.tcl`) takes the detailed
+at three in run 19. The timing ECO on the routed database is two stages.
+`make eco_repair` (`flow/eco_prepare.tcl`) extracts the routed wires in a
+session of its own, then runs the repair in a second session
+(`flow/eco_repair.tcl`); a stage of its own, so that a change to the ECO's
+route does not run the repair again. Both timing sessions read the
+libraries, the database and the constraints file once (`flow/eco_load.tcl`):
+read over the flow's written SDC, the input delays with reference pins
+stopped the timer (ORD-2018). The repair session takes the detailed
 wires off its copy, routes it globally as the global-route stage does, and
 repairs setup with the extracted parasitics on the nets that it does not
 touch. The setup repair resizes cells and swaps threshold voltages and
@@ -103,9 +105,15 @@ completes. It leaves transition and load alone: a transition repair ahead
 of the setup repair took run 18's worst setup slack from -89.4 to
 -348.4 ps. The timer runs with one thread in both sessions, since its
 updates crashed with several (signal 11 on run 18). The changes are
-written as commands (`5_3_eco_changes.tcl`), which the ECO session runs on
-the routed database. Only the nets of new, resized or moved cells and the
-nets whose pins changed are then routed again, and the fill cells are
+written as commands (`5_3_eco_changes.tcl`). `make eco` (`flow/eco.tcl`)
+runs them on the routed database. It first writes the routed wires to DEF
+and reads them back, as sign-off's routing check reads them: on the wires
+as the route stage had left them in the database, the ECO's route on run 25
+laid signal wires beside the clock trunk's wires on M6 and M7 with 356
+spacing misses that sign-off found and neither the router nor
+`drt::check_drc` on that database counted. Only the nets
+of new, resized or moved cells and the nets whose pins changed are then
+routed again, and the fill cells are
 placed. The kit's platform has no metal fill rules, so the GDS has fill
 cells but no metal fill.
 
