@@ -24,6 +24,17 @@ foreach corner [sta::scenes] {
 proc eco_wires_through_def {block} {
   set full $::env(RESULTS_DIR)/5_3_eco_wires_full.def
   set nets $::env(RESULTS_DIR)/5_3_eco_wires.def
+  # The clock trunk's nets are written FIXED, so that the router keeps their wires: on run 26,
+  # it took up and laid again parts of a trunk net (clk_branch_97_net) beside the ECO's nets and
+  # ended with three violations on that net's M6 wires (Rect Only); on run 25, without the read
+  # back, sign-off found that net open. A trunk net whose wire the ECO removes is routed again.
+  set fixed 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setWireType FIXED
+      incr fixed
+    }
+  }
   write_def $full
   # The header and the NETS section only
   set in [open $full]
@@ -61,7 +72,7 @@ proc eco_wires_through_def {block} {
     error "eco: $read of $routed routed nets were read back from DEF"
   }
   file delete $full $nets
-  puts "eco: wires of $routed nets read back from DEF"
+  puts "eco: wires of $routed nets read back from DEF, $fixed trunk nets among them fixed"
 }
 
 proc eco_report {label} {
