@@ -21,7 +21,7 @@ PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/regions.tcl flow/release_regions.tcl fl
 CTS_INPUTS := $(PLACE_INPUTS) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
 ECO_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/eco_prepare.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl
-ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_load.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_load.tcl flow/eco_wires.tcl
 FINISH_INPUTS := $(ECO_INPUTS) flow/final_report.tcl
 SIGNOFF := signoff/apurimac_l2.toml
 

@@ -8,6 +8,7 @@
 
 set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/eco_load.tcl
+source $eco_dir/eco_wires.tcl
 set block [ord::get_db_block]
 
 # Read for each corner, since one read without a corner left the fast corner's hold a few ps
@@ -19,60 +20,6 @@ set block [ord::get_db_block]
 set_thread_count 1
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
-}
-
-proc eco_wires_through_def {block} {
-  set full $::env(RESULTS_DIR)/5_3_eco_wires_full.def
-  set nets $::env(RESULTS_DIR)/5_3_eco_wires.def
-  # The clock trunk's nets are written FIXED, so that the router keeps their wires: on run 26,
-  # it took up and laid again parts of a trunk net (clk_branch_97_net) beside the ECO's nets and
-  # ended with three violations on that net's M6 wires (Rect Only); on run 25, without the read
-  # back, sign-off found that net open. A trunk net whose wire the ECO removes is routed again.
-  set fixed 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      $net setWireType FIXED
-      incr fixed
-    }
-  }
-  write_def $full
-  # The header and the NETS section only
-  set in [open $full]
-  set out [open $nets w]
-  set inside 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^NETS\M} $line]} {
-      set inside 1
-    }
-    if {$inside || [regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS)\M} $line]} {
-      puts $out $line
-    }
-    if {[regexp {^END NETS\M} $line]} {
-      set inside 0
-    }
-  }
-  puts $out "END DESIGN"
-  close $in
-  close $out
-  set routed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr routed
-    }
-  }
-  read_def -floorplan_initialize $nets
-  set read 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr read
-    }
-  }
-  if {$read != $routed} {
-    error "eco: $read of $routed routed nets were read back from DEF"
-  }
-  file delete $full $nets
-  puts "eco: wires of $routed nets read back from DEF, $fixed trunk nets among them fixed"
 }
 
 proc eco_report {label} {
@@ -96,12 +43,8 @@ puts "eco: $commands changes from the repair"
 if {$commands == 0} {
   puts "eco: no change to apply; the misses above, if any, stay"
 } else {
-  # The routed wires, written to DEF and read back, so that the router sees the clock trunk's
-  # wires as sign-off's routing check does, which reads them from DEF. The ECO's route on run
-  # 25 laid signal wires beside the trunk's wires on M6 and M7, and sign-off found 356 spacing
-  # misses there (Metal Spacing); the router had counted 5 violations at its end, and
-  # drt::check_drc on the ECO's database as written found none of the 77 such misses that it
-  # found in a box of the north strip on the same wires read back from DEF.
+  # The routed wires, written to DEF and read back with the clock trunk's width and fixed
+  # (eco_wires.tcl)
   eco_wires_through_def $block
   # Cells and places before the repair, to find the nets that need new wires
   set before [dict create]
