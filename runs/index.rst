@@ -6,6 +6,10 @@ Each row is one run of the flow on the full design at the slow corner (SS,
 and placement parasitics. A record of each run that decided something is
 beside this table.
 
+``signoff.csv`` holds the main figures of run 26's sign-off run, written by
+``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); sign-off's
+record check compares each run with them.
+
 .. list-table::
    :header-rows: 1
 
@@ -259,3 +263,13 @@ beside this table.
      - none (run 24)
      - 0 router violations; 2 DRC (V1.S.2) in 169 of 841 windows; with the repair, 1 open, 1 short and 361 routing rule markers
      - 59.6%
+   * - ``r26_eco_through_make.rst``
+     - GDS and whole sign-off run (``make signoff``) after the first ECO with its repair built by ``make`` (``eco_repair``, then ``eco``) on run 25's route
+     - 100,034
+     - 134,069
+     - -62.2 at SS (func), repair estimate +10.0; +334.0 (shift)
+     - -4.41
+     - -3.6 at FF
+     - none (run 24)
+     - 3 router violations; signoff: 1 open on a trunk net, 290 routing markers (282 spacing beside the trunk), 2 DRC (V1.S.2)
+     - 59.8%

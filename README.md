@@ -21,44 +21,44 @@ ports magenta, fabric port and control cyan, crossbars olive.
 **Status: not signed off.** The RTL is frozen at commit 90ca7f8 and the
 outline is fixed (die 284.688 x 285.120 um, 81,170 um2; doc/plan.rst, RTL
 freeze). Run 25 is the first layout routed clean: run 24's global route
-(run 23's layout built again from an empty build folder) took ten
-iterations of the detailed router to zero violations, and `make signoff`
-took it, with the ECO placing fill cells only, through the GDS, a whole
-`signoff run` in both modes and the project's own checks
-(`runs/r25_clean_route.rst`). Routing, LVS and the rtl check pass on it,
-DRC finds 2 via-spacing markers in the windows that the deck ran on, and
-sign-off is open on slack (setup -92.4 ps at SS in `func`, hold -16.5 ps at
-FF), electrical (269 pins over the data transition limit at SS), drc and
-record. The routed clock tree meets insertion and skew and misses clock
+took ten iterations of the detailed router to zero violations, and `make
+signoff` took it through the GDS with the ECO placing fill cells only
+(`runs/r25_clean_route.rst`). Run 26 is the first with the ECO's timing
+repair built by `make` (`runs/r26_eco_through_make.rst`): on run 25's
+route, `make eco_repair`, `make eco` and `make signoff` with a whole
+`signoff run` in both modes and the own checks. The repair took setup at
+SS in `func` from -92.4 to -62.2 ps and hold at FF from -16.5 to -3.6 ps,
+but the ECO's route left an open on one clock trunk net and 282 spacing
+misses between signal wires and the trunk's wide M6 and M7 wires, which
+the router had read at the layer's narrow width. The ECO now gives the
+trunk's paths their width and keeps their wires (`flow/eco_wires.tcl`);
+that route (run 28) has not yet had its sign-off run. Sign-off on run 26
+fails on routing, LVS and parasitics (the open and the markers) and is
+open on slack, electrical (254 pins over the data transition limit at SS)
+and DRC (2 via-spacing markers in the windows that the deck ran on).
+The rtl check passes at its default seed on runs 25 and 26; on run 18's
+netlist its verdict had followed its random seed.
+The routed clock tree of run 25 meets insertion and skew and misses clock
 transition (68.5 ps at one leaf buffer's input) and the trunk share (78.0%
-on M6/M7). The rtl item is a fault of the command: its verdict on one
-netlist has followed its random seed, and `equiv` stands in
-(`signoff/pending`).
-
-The ECO's repair on this routed database, its changes applied and routed
-by hand after the ECO stage stopped in its route (not yet a product of
-`make`), took setup at SS to -57.8 ps and hold at FF to -1.6 ps, and left
-an open on a clock branch net, a short and 361 routing rule markers (the
-router counted five violations). The
-open items are listed in `signoff/pending`.
+on M6/M7). The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | -1.9 ps after the placement repair (run 19, ideal clocks); on run 25's routed layout without ECO repair, -92.4 ps at SS in `func` (TNS -15.26 ns), +141.7 ps at TT, +209.2 ps at FF; `shift` +334.0 ps at SS | runs 19 and 25 |
+| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | -1.9 ps after the placement repair (run 19, ideal clocks); on run 26's layout (ECO with repair), -62.2 ps at SS in `func` (248 endpoints, TNS -4.41 ns), +157.8 ps at TT, +220.9 ps at FF; `shift` +334.0 ps at SS; run 25 without the repair: -92.4 ps at SS (TNS -15.26 ns) | runs 19, 26 and 25 |
 | Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency` |
 | Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload` |
 | Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 12 synthesis (frozen RTL) |
 | Starting utilization | 54% | 53.9% at the fixed outline, 59% after the clock tree | run 12 |
 | Line and branch coverage | 90% | passes, in CI since commit 7412ee6 | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
-| Setup and hold at SS and FF, all modes | no violation | run 25: setup misses at SS in `func` (above); hold -1.8 ps at SS, -8.1 ps at TT, -16.5 ps at FF (363 endpoints, TNS -1.39 ns) in both modes | run 25, `signoff run` |
-| Insertion delay, skew | 350 ps, 80 ps | 341.4 ps and 62.6 ps at SS, 240.0 ps and 49.9 ps at FF, on the routed layout; run 18 with the earlier tree: 378.0 ps and 86.5 ps at SS (both over) | runs 25 and 18, `tests/check_clock.tcl` |
-| Clock trunk wire on M6/M7 | at least 95% | 78.0% (9,447 of 12,109 um), over; 89.6% after iteration 0 of the same route (run 24); run 18: 78.3% | runs 25 and 24, `tests/check_clock.tcl` |
-| SLVT share of instances | at most 25% | 5.57% of logic cells, 5.51% of all standard cells; run 18: 4.50% | runs 25 and 18, `tests/check_electrical.py` |
-| Transition, data and clock | 100 ps, 60 ps | run 25: data over 100 ps at 269 pins at SS, 93 at TT, 73 at FF (`signoff`; run 18: 4,268 at SS); clock 44.3 ps at the register pins (`signoff`), but 68.5 ps at SS and 64.3 ps at FF at the input of one leaf buffer, clk_leaf_99 (`tests/check_clock.tcl`) | runs 25 and 18 |
-| Static IR drop per rail | 3% | 1.10% on VDD, 2.11% on VSS, at the assumed bumps of `signoff/power_sources.toml` (estimate: the SRAM's power is its Liberty view's) | run 25, `signoff run` |
+| Setup and hold at SS and FF, all modes | no violation | run 26: setup misses at SS in `func` (above); hold +16.3 ps at SS, +6.5 ps at TT, -3.6 ps at FF (9 endpoints, TNS -0.020 ns, beside an open trunk net) in both modes; run 25 without the repair: -16.5 ps at FF (363 endpoints) | runs 26 and 25, `signoff run` |
+| Insertion delay, skew | 350 ps, 80 ps | 341.4 ps and 62.6 ps at SS, 240.0 ps and 49.9 ps at FF, on run 25's routed layout; not measured on run 26's, whose ECO left one trunk net open; run 18 with the earlier tree: 378.0 ps and 86.5 ps at SS (both over) | runs 25 and 18, `tests/check_clock.tcl` |
+| Clock trunk wire on M6/M7 | at least 95% | 78.0% (9,447 of 12,109 um), over, and 78.0% on run 26; 89.6% after iteration 0 of the same route (run 24); run 18: 78.3% | runs 25 and 24, `tests/check_clock.tcl` |
+| SLVT share of instances | at most 25% | 5.75% of logic cells, 5.68% of all standard cells; run 25: 5.57%; run 18: 4.50% | runs 26, 25 and 18, `tests/check_electrical.py` |
+| Transition, data and clock | 100 ps, 60 ps | run 26: data over 100 ps at 254 pins at SS, 98 at TT, 75 at FF (`signoff`; run 25: 269 at SS; run 18: 4,268); clock 44.3 ps at the register pins (`signoff`), but 68.5 ps at SS and 64.3 ps at FF at the input of one leaf buffer, clk_leaf_99 (`tests/check_clock.tcl`) | runs 26, 25 and 18 |
+| Static IR drop per rail | 3% | 1.10% on VDD, 2.11% on VSS, at the assumed bumps of `signoff/power_sources.toml` (estimate: the SRAM's power is its Liberty view's) | runs 26 and 25, `signoff run` |
 
 Figures that rest on the SRAM macro's timing, which has only a typical
 view, are estimates.
@@ -78,7 +78,7 @@ installs rumur from Debian for the protocol models.
 | `make test` | the checks of every landing (`tests/ci.sh`): reference model, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, its messages, `signoff run --early`, and the floorplan and scan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco_repair`, `eco`, `finish` | flow stages; each is redone only when the content of the files that its own steps read changes, or an earlier stage was redone |
 | `make model` | the Murphi protocol models, outside CI |
-| `make views`, `make signoff` | hand-off views in build/views, and the whole build to GDS with `signoff run` and the project's own checks (`tests/own_checks.sh`) |
+| `make views`, `make signoff` | hand-off views in build/views, and the whole build to GDS with `signoff run` and the project's own checks (`tests/own_checks.sh`); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 
 `make route` runs global and detailed routing, with the clock trunk held on
 M6 and M7 by `flow/route_layers.tcl`. The repair on global routes is given an
@@ -107,11 +107,14 @@ of the setup repair took run 18's worst setup slack from -89.4 to
 updates crashed with several (signal 11 on run 18). The changes are
 written as commands (`5_3_eco_changes.tcl`). `make eco` (`flow/eco.tcl`)
 runs them on the routed database. It first writes the routed wires to DEF
-and reads them back, as sign-off's routing check reads them: on the wires
-as the route stage had left them in the database, the ECO's route on run 25
-laid signal wires beside the clock trunk's wires on M6 and M7 with 356
-spacing misses that sign-off found and neither the router nor
-`drt::check_drc` on that database counted. Only the nets
+and reads them back (`flow/eco_wires.tcl`), with each path of the clock
+trunk given a rectangle of the trunk rule's width and the trunk's nets
+fixed: the router reads a path from the database at the layer's own width
+and leaves the rule's width out, so the ECO's routes on runs 25 and 26 laid
+signal wires at a narrow wire's spacing beside the 160 nm trunk wires on M6
+and M7 (356 and 282 misses that sign-off found and the router did not
+count), and on run 26 it took up parts of two trunk nets and left one open.
+Only the nets
 of new, resized or moved cells and the nets whose pins changed are then
 routed again, and the fill cells are
 placed. The kit's platform has no metal fill rules, so the GDS has fill
