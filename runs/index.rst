@@ -273,3 +273,13 @@ record check compares each run with them.
      - none (run 24)
      - 3 router violations; signoff: 1 open on a trunk net, 290 routing markers (282 spacing beside the trunk), 2 DRC (V1.S.2)
      - 59.8%
+   * - ``r28_eco_trunk_width.rst``
+     - the ECO's route (``make eco``) on run 25's route with run 26's repair, the clock trunk read back at its rule's width and fixed; finish, no sign-off run yet
+     - 100,034
+     - 134,069
+     - not measured (run 26's repair)
+     -
+     -
+     - none (run 24)
+     - 0 router violations after iteration 6; no spacing marker beside the trunk in a check of the north strip (run 26: 288)
+     -

@@ -31,8 +31,10 @@ SS in `func` from -92.4 to -62.2 ps and hold at FF from -16.5 to -3.6 ps,
 but the ECO's route left an open on one clock trunk net and 282 spacing
 misses between signal wires and the trunk's wide M6 and M7 wires, which
 the router had read at the layer's narrow width. The ECO now gives the
-trunk's paths their width and keeps their wires (`flow/eco_wires.tcl`);
-that route (run 28) has not yet had its sign-off run. Sign-off on run 26
+trunk's paths their width and keeps their wires (`flow/eco_wires.tcl`):
+with them, the ECO's route of run 28 ended with no router violation and no
+spacing marker beside the trunk in a check of the north strip
+(`runs/r28_eco_trunk_width.rst`), but it has not yet had its sign-off run. Sign-off on run 26
 fails on routing, LVS and parasitics (the open and the markers) and is
 open on slack, electrical (254 pins over the data transition limit at SS)
 and DRC (2 via-spacing markers in the windows that the deck ran on).
