@@ -277,8 +277,8 @@ record check compares each run with them.
      - the ECO's route (``make eco``) on run 25's route with run 26's repair, the clock trunk read back at its rule's width and fixed; finish, no sign-off run yet
      - 100,034
      - 134,069
-     - not measured (run 26's repair)
-     -
+     - -62.5 in the flow's final report (run 26's repair)
+     - -4.45
      -
      - none (run 24)
      - 0 router violations after iteration 6; no spacing marker beside the trunk in a check of the north strip (run 26: 288)

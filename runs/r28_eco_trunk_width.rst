@@ -46,6 +46,15 @@ The bare check also reports markers at its own tiles' edges, which
 sign-off leaves out (513 markers in all on run 28, 809 on run 26); these
 counts are not sign-off's.
 
+Finish
+------
+
+``make finish`` wrote the GDS. The flow's final report (its own timing
+view, slow corner for setup) reads setup WNS -62.5 ps and TNS -4.45 ns; on
+run 26 the same report read -62.2 ps and -4.41 ns, as sign-off did. Its
+hold figure (-0.2 ps; -6.4 ps on run 26, where sign-off found -3.6 ps at
+FF) is not sign-off's.
+
 What it decided
 ---------------
 
