@@ -13,9 +13,16 @@
 # extracted wires read 4,268 pins over the 100 ps data limit at SS after this repair had run
 # without a margin. The margin is given here and not as SLEW_MARGIN, which the placement
 # stage's repair would read too.
+
+# The design repair runs again after the setup repair. On run 30's stage result (after the full
+# route again) the estimate read 203 transition misses over the 100 ps data limit, the worst
+# 269 ps at wire11880/A behind the setup repair's rebuffer31067, and sign-off read 247 at SS.
+# The setup repair's moves (buffer removal, rebuffering, sizing) came after the design repair
+# and are not held to the limits with its margin. The steps between were not measured apart.
 estimate_parasitics -global_routing
 log_cmd repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)
+log_cmd repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
@@ -23,4 +30,5 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "route_repair: [sta::max_slew_violation_count] transition misses at the estimate after the route"
 write_guides $::env(RESULTS_DIR)/route.guide
