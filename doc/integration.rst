@@ -10,9 +10,9 @@ the chip around the block must provide and what it receives.
 
 Every measured figure below names the run that made it. Run 30 is the
 release build (doc/release.rst). Its sign-off run gave setup -31.7 ps at SS,
-hold met at every corner and one routing violation. The tables of clock
-arrival, port slack, views and power below were measured on runs 25 and 26
-and have not yet been measured again on run 30, except where a row names it.
+hold met at every corner and one routing violation. The clock and port tables
+below are run 30's; the pin table is run 25's abstract, whose pins run 30's
+abstract keeps on the same edges and layers.
 
 Pins
 ----
@@ -93,31 +93,32 @@ Both have 30 ps of setup and 8 ps of hold uncertainty in the constraints.
 
 The block's ``clk`` tree starts at the west pin. Its limits are 350 ps of
 insertion delay and 80 ps of skew over every register and SRAM clock pin, at
-SS and FF. ``tests/check_clock.tcl`` measured run 25's routed tree:
+SS and FF. ``tests/check_clock.tcl`` measured run 30's final layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 25)
+   * - Figure (run 30)
      - SS
      - FF
    * - Arrival at the 21,356 sinks
-     - 278.8 to 341.4 ps
-     - 190.2 to 240.0 ps
+     - 278.5 to 342.7 ps
+     - 189.9 to 240.2 ps
    * - Insertion delay (latest sink)
-     - 341.4 ps
-     - 240.0 ps
+     - 342.7 ps
+     - 240.2 ps
    * - Skew
-     - 62.6 ps
-     - 49.9 ps
+     - 64.2 ps
+     - 50.3 ps
    * - Mean arrival, ungated, gated and SRAM sinks
-     - 303.1, 318.7, 316.7 ps
-     - 207.6, 218.4, 215.0 ps
+     - 301.6, 317.7, 316.7 ps
+     - 206.2, 217.1, 214.5 ps
    * - Clock transition
-     - 68.5 ps at ``clk_leaf_99/A`` (over the 60 ps limit)
-     - 64.3 ps (over)
+     - 69.1 ps at ``clk_leaf_155/A`` (over the 60 ps limit)
+     - 65.4 ps (over)
 
-The tree of run 26 was not measured, because its ECO left a trunk net open.
+Every sink is nine cells from the port. Run 25's tree read within 1.5 ps of
+these figures.
 
 To balance the block with the core tiles and the fabric, line up the port
 registers. The port budgets count from the mean clock arrival at the block's
@@ -171,7 +172,8 @@ port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load, and a
 stronger load needs a buffer outside the block.
 
 The table gives each group's budget and the worst slack that sign-off found
-on run 26 in mode ``func``, setup at SS and hold at FF.
+on run 30 in mode ``func``, setup at SS and hold at FF, with the port where
+it was found.
 
 .. list-table::
    :header-rows: 1
@@ -184,37 +186,37 @@ on run 26 in mode ``func``, setup at SS and hold at FF.
      - Output hold (FF)
    * - ``core0_`` to ``core2_``
      - 500 ps
-     - +167.2 ps
-     - +6.5 ps
-     - +422.1 ps
-     - +35.2 ps
+     - +260.1 ps (``core0_req_valid``)
+     - +2.2 ps (``core1_req_addr[13]``)
+     - +422.6 ps (``core1_inv_valid``)
+     - +36.9 ps (``core1_rsp_data[39]``)
    * - ``core3_`` to ``core5_``
      - 500 ps
-     - +258.0 ps
-     - +6.7 ps
-     - +404.5 ps
-     - +32.2 ps
+     - +272.4 ps (``core4_req_wdata[5]``)
+     - +3.4 ps (``core4_req_tag[3]``)
+     - +409.8 ps (``core3_inv_valid``)
+     - +32.7 ps (``core5_rsp_data[28]``)
    * - ``axi_``
      - 600 ps
-     - +20.8 ps (``axi_rready``)
-     - +7.0 ps
-     - +265.4 ps
-     - +40.8 ps
+     - +30.7 ps (``axi_rready``)
+     - +6.2 ps (``axi_araddr[1]``)
+     - +263.8 ps (``axi_bid[2]``)
+     - +41.7 ps (``axi_rdata[27]``)
    * - ``apb_``
      - 5 ns
-     - +4,633 ps
-     - +7.5 ps
-     - +4,763 ps
-     - +49.5 ps
+     - +4,635 ps (``apb_psel``)
+     - +7.5 ps (``apb_paddr[7]``)
+     - +4,761 ps (``apb_prdata[27]``)
+     - +48.5 ps (``apb_pready``)
    * - ``scan_`` (mode ``func``)
      - 20% of the period
-     - +582.4 ps
-     - +5.7 ps
-     - +552.9 ps
-     - +52.3 ps
+     - +581.4 ps (``scan_in[5]``)
+     - +3.3 ps (``scan_in[0]``)
+     - +555.4 ps (``scan_out[6]``)
+     - +54.3 ps (``scan_out[0]``)
    * - ``rst_n``, ``presetn``
      - 1.111 ns to the first flop
-     - +1,052 ps
+     - +1,052 ps (``rst_n``)
      - not timed
      - 
      - 
@@ -222,11 +224,23 @@ on run 26 in mode ``func``, setup at SS and hold at FF.
 In mode ``shift`` every port has 20% of the 10 ns period, and the scan pins'
 hold figures are those of mode ``func``.
 
-Note that the views are run 25's, whose ports were not yet repaired. On run 25
-sign-off found ``axi_rready`` at -4.0 ps (setup, SS) and two input holds at FF
-below zero, ``core1_req_wdata[10]`` at -3.0 ps and ``core4_req_wdata[26]`` at
--0.2 ps. These are repaired in run 26, and the release run's views will carry
-its own figures.
+The views handed over are run 30's (doc/release.rst). Its SS model gives
+clock-to-output arcs of 345 to 644 ps at the core ports, 358 to 687 ps at the
+fabric port and 164 to 476 ps at the APB port over its tables' slew and load
+range, and its FF model 229 to 373, 239 to 397 and 90 to 238 ps. The FF
+model's hold arcs at the core inputs reach 158 ps, since the block's clock
+arrives about 200 ps after the pin at FF.
+
+The ``shift`` constraints at FF, read alone by OpenSTA on the final netlist and
+SPEF, show one hold miss of -0.56 ps at ``core1_req_addr[13]`` (to
+``u_core1_port.spare_request[53]``), where sign-off reads +2.2 ps in both
+modes. The two files count the budgets from different reference registers:
+the ``shift`` file names ``u_bank1.acknowledge.store_written[3]``, whose
+clock arrives at 178.1 ps at FF, and the ``func`` file
+``u_request_crossbar.g_queue[4].entry[2][45]``, at 181.0 ps. Both are chosen
+as the register nearest the mean arrival, so the ``shift`` session takes its
+mean over a different set of registers; why the set differs was not traced.
+A chip-level run with the ``shift`` file will see that miss.
 
 Core obligations
 ----------------
@@ -345,7 +359,8 @@ the limit has to be shared between the two levels.
 Sign-off on run 26 found 91.6 mW at TT on the workload run (``+test=workload``,
 mode ``func``), about 131 mA per rail, and a static drop of 1.10% on ``VDD``
 (7.7 mV at (200.0, 46.7) um) and 2.11% on ``VSS`` (14.8 mV at (6.5, 8.1) um).
-Run 25 gave the same drop. Of the power, 52.4 mW is the SRAM macros, so the
+Run 25 gave the same drop, and run 30 the same power (91.6 mW) and worst drop
+(2.11%, 14.75 mV). Of the power, 52.4 mW is the SRAM macros, so the
 power and the drop are estimates (see the last section).
 
 Automotive setup
@@ -447,10 +462,10 @@ checkout they are rebuilt in two steps:
      - ``6_final.odb``
      - OpenROAD database of the final layout
 
-The views of run 25's final database (routed without the ECO's repair) have
-1,256 port pins in each Liberty file. The clock to ``core0_rsp_data[0]`` is
-387 ps at SS and 250 ps at FF into 1.44 fF. No views were written from run 26
-or later, and the release views await the release run.
+The release views are run 30's, written by ``make views`` on its final
+database; the port timing section gives their arcs. The views of run 25's
+final database had 1,256 port pins in each Liberty file, and run 30's abstract
+has 1,254 signal pins besides the two supplies.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -480,38 +495,39 @@ Every figure in the table is an estimate, because it rests on that model.
        or output load
      - A slow and a fast view replace the derated typical value, and the
        automotive setup then derates the macro by 5% like the cells
-   * - Read path, ``rd_out`` to the raw read register (run 26)
-     - setup +687.4 ps at SS, +746.2 ps at FF
+   * - Read path, ``rd_out`` to the raw read register (run 30)
+     - setup +684.6 ps at SS, +744.3 ps at FF (run 26: +687.4 and +746.2 ps)
      - The clock to output above
      - The real access time at 0.63 V and 100 C, which may use much of this
        margin
-   * - Address, write data and enables into the macro (run 26)
-     - Setup -13.8 ps at SS (``u_bank1`` macro 0 ``wd_in[12]``, one of the
-       248 failing endpoints) and +432.6 ps at FF. Hold +55.0 ps at SS and
-       +4.0 ps at FF (``u_bank2`` macro 0 ``wd_in[8]``).
+   * - Address, write data and enables into the macro (run 30)
+     - Setup -14.5 ps at SS (``u_bank1`` macro 0 ``wd_in[12]``, one of the
+       131 failing endpoints) and +426.0 ps at FF. Hold +53.5 ps at SS and
+       +3.8 ps at FF (``u_bank2`` macro 0 ``wd_in[11]``). Run 26 read -13.8,
+       +432.6, +55.0 and +4.0 ps.
      - The 50 ps setup and hold, and the 5 fF input pins
      - The real setup and hold, which decide whether these paths close
-   * - Setup and hold of the block, as in the targets and results (run 26)
-     - -62.2 ps setup at SS (TNS -4.41 ns, 248 endpoints), -3.6 ps hold at
+   * - Setup and hold of the block, as in the targets and results (run 30)
+     - -31.7 ps setup at SS (TNS -1.544 ns, 131 endpoints), +2.2 ps hold at
        FF
      - The macro paths above. The worst paths themselves do not touch a
        macro.
      - The endpoint count and TNS at SS, and the hold margin at the macro
        inputs
-   * - Clock tree (run 25, ``tests/check_clock.tcl``)
-     - The eight SRAM clock pins arrive at 311.8 to 324.5 ps at SS and 209.6
-       to 222.9 ps at FF, inside the insertion of 341.4 ps and skew of 62.6 ps
+   * - Clock tree (run 30, ``tests/check_clock.tcl``)
+     - The eight SRAM clock pins arrive at 312.2 to 322.9 ps at SS and 207.3
+       to 220.8 ps at FF, inside the insertion of 342.7 ps and skew of 64.2 ps
      - The 25 fF clock pin of the view
      - The real clock pin load and any latency that the SRAM states
-   * - Macro power (run 26, TT, workload run)
-     - 52.4 mW of the 91.6 mW total. Each macro has 2.56 mW from the view's
+   * - Macro power (runs 26 and 30, TT, workload run)
+     - 52.4 mW of the 91.6 mW total in both runs. Each macro has 2.56 mW from the view's
        internal and leakage power, and sign-off adds the specification's
        4 mW per macro to it.
      - Both parts
      - The real dynamic and leakage power, and whether the specification's
        4 mW is then still added. The plan took the 4 mW as the whole of a
        macro's power (32 mW for eight).
-   * - Static IR drop (runs 25 and 26)
+   * - Static IR drop (runs 25 and 26; run 30 read the same worst, 2.11%)
      - 1.10% on ``VDD`` and 2.11% on ``VSS``. At the macros' own supply
        pins 6.1 mV (0.86%) on ``VDD`` and 10.7 mV (1.53%) on ``VSS``.
      - The macro current (57% of the total) and where it enters, the M4
@@ -532,9 +548,9 @@ Every figure in the table is an estimate, because it rests on that model.
      - The 20.33 x 166.6 um outline
      - Another size moves the band and the strips, and with them the fixed
        outline
-   * - DRC and LVS (run 26)
+   * - DRC and LVS (runs 26 and 30)
      - No DRC marker and no LVS fault at a macro, with the DRC deck run on
-       169 of the die's 841 windows
+       169 of the die's 841 windows (run 30: none in the judged rules)
      - Empty cells in the GDS, checked as their LEF pins only
      - The spacing of the block's wires to the macros' real layout is first
        checked at chip level
