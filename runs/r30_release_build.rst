@@ -221,7 +221,18 @@ setup, +2.2 ps of hold at FF in ``func``). In ``shift`` at FF the check
 reads hold at -0.56 ps, where sign-off reads +2.2 ps. The check uses the
 flow's ``6_final.spef`` for both corners, and sign-off uses its own
 extraction at each, so a chip-level run with the handed-over SPEF will
-read that hold miss too. Its endpoint was not looked up in this session.
+read that hold miss too.
+
+Looked up later with the same files: the miss is from ``core1_req_addr[13]``
+through ``hold26009`` and ``input270`` to ``u_core1_port.spare_request[53]``,
+the endpoint of sign-off's worst hold at FF. The ``shift`` file counts the
+input budget from ``u_bank1.acknowledge.store_written[3]/CLK``, whose clock
+arrives at 178.14 ps at FF, and the ``func`` file from
+``u_request_crossbar.g_queue[4].entry[2][45]/CLK``, at 180.95 ps, so the
+``shift`` file's launch is 2.81 ps earlier and the slack 2.81 ps smaller.
+Both files take the register nearest the mean arrival, so the ``shift``
+session takes that mean over a different set of registers. Why the set
+differs was not traced.
 
 Views, read once
 ----------------
@@ -249,5 +260,11 @@ are not kept:
 - The four constraints files, written later by ``flow/views_sdc.tcl``, are
   covered in the section above.
 
-The views were not read at the nominal 5 fF load arc by arc, and the FF
-model was not read.
+- The FF model, read later the same way: the clock-to-output arcs span
+  229 to 373 ps at the core ports, 239 to 397 ps at the fabric port and 90
+  to 238 ps at the APB port, well under the SS model's, so the fast view
+  carries the fast corner's delays. Its hold arcs at the core inputs reach
+  158 ps (SS model: 200 ps), which follows from the clock's arrival of about
+  200 ps at FF.
+
+The views were not read at the nominal 5 fF load arc by arc.
