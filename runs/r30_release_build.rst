@@ -198,6 +198,25 @@ again with ``--record`` on this build, and ``signoff run --release`` was
 not run; neither was done in this session, because a whole sign-off run
 takes 51 minutes here.
 
+A ``signoff run --release`` on this build was started later and stopped
+with the session after 2,433 s, at the drc check. Up to there it gave the
+verdicts above, and failed lvs, parasitics and drc on their pending rows,
+which still stood in that clone and are removed here since. Its end was not
+reached, so it gives no verdict of its own.
+
+Whole-die V1 spacing, as a diagnosis
+------------------------------------
+
+Sign-off's deck runs on 169 of the die's 841 windows, and had found two
+V1.S.2 markers (via corner spacing) on runs 25 and 26. The kit's KLayout
+deck for the flow holds the same rule. Its V1 width and spacing rules
+(V1.W.1, V1.S.1 and V1.S.2), cut out of the deck into a scratch file and
+run flat over this build's whole GDS with KLayout at three threads, gave
+no marker. The next rule, V1.S.3, stopped for lack of memory under the
+12 GB limit set for the run, so it and the later rules were not run over
+the whole die. Which change since run 26 removed the two V1.S.2 markers
+was not traced; a deck run on run 26's GDS, which is gone, would be needed.
+
 Hand-off constraints
 --------------------
 
