@@ -20,8 +20,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/physical.mk flow/core_size.tcl flow/macr
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/regions.tcl flow/release_regions.tcl flow/place_repair.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(PLACE_INPUTS) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
-ECO_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/eco_prepare.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl
-ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_load.tcl flow/eco_wires.tcl
+ECO_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/eco_prepare.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl flow/eco_skew.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_load.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/eco_retry.tcl
 FINISH_INPUTS := $(ECO_INPUTS) flow/final_report.tcl
 SIGNOFF := signoff/apurimac_l2.toml
 
@@ -68,6 +68,12 @@ export ECO_REPAIR
 # The ECO's setup repair is bounded at this many iterations, as the global-route stage's is
 ECO_REPAIR_ITERATIONS ?= 1000
 export ECO_REPAIR_ITERATIONS
+# Useful skew in the ECO's repair (flow/eco_skew.tcl): 1 to use it, with this buffer and at most
+# this many buffers in front of a register
+ECO_USEFUL_SKEW ?= 0
+ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_SL
+ECO_SKEW_ROUNDS ?= 2
+export ECO_USEFUL_SKEW ECO_SKEW_BUFFER ECO_SKEW_ROUNDS
 grt: cts
 	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
@@ -81,17 +87,23 @@ route: grt
 # ECO places the fill cells only. The stock run target does not pass the tool's exit code on,
 # so the old outputs go first and a failed step leaves none.
 eco_repair: route
-	$(STAGE) eco_repair --after route --inputs $(ECO_REPAIR_INPUTS) --settings ECO_REPAIR ECO_REPAIR_ITERATIONS \
+	$(STAGE) eco_repair --after route --inputs $(ECO_REPAIR_INPUTS) --settings ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_USEFUL_SKEW ECO_SKEW_BUFFER ECO_SKEW_ROUNDS \
 	  --outputs $(RESULTS)/5_3_eco.spef $(RESULTS)/5_3_eco_changes.tcl -- \
 	  bash -c 'rm -f $(RESULTS)/5_3_eco.spef $(RESULTS)/5_3_eco_changes.tcl && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_prepare.tcl RUN_LOG_NAME_STEM=5_3_eco_repair'
 
 # The ECO on the routed database (flow/eco.tcl): the repair's changes, the route of the nets
-# that they touch, then fill cells; writes 5_route.odb for the finish
+# that they touch, then fill cells; writes 5_route.odb for the finish. Where the router stops on
+# a pin without an access point, the session writes 5_3_eco_retry.odb and a new session routes
+# it (flow/eco_retry.tcl, flow/eco_route.tcl), while that file is there.
 eco: eco_repair
 	$(STAGE) eco --after eco_repair --inputs $(ECO_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
-	  bash -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc && \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco'
+	  bash -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_3_eco_retry.odb $(RESULTS)/5_3_eco_tried.txt && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco; \
+	    for attempt in 2 3 4 5 6 7 8; do \
+	      if [ -e $(RESULTS)/5_route.odb ] || [ ! -e $(RESULTS)/5_3_eco_retry.odb ]; then break; fi; \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_retry.tcl RUN_LOG_NAME_STEM=5_3_eco_retry$$attempt; \
+	    done'
 
 finish: eco
 	$(STAGE) finish --after eco --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \

@@ -3,12 +3,14 @@
 # repair (both written by the stage ahead, flow/eco_prepare.tcl), which repair the setup and
 # hold misses that are left with the constraints as sign-off reads them. Cells that were there
 # before stay where they are, and only the nets whose pins changed or moved are routed again.
-# Fill cells follow, and 5_route.odb is written for the finish. Where the repair changed
-# nothing, the database passes through with fill cells only.
+# Fill cells follow, and 5_route.odb is written for the finish (flow/eco_route.tcl, which may
+# leave the route to later sessions, flow/eco_retry.tcl). Where the repair changed nothing, the
+# database passes through with fill cells only.
 
 set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/eco_load.tcl
 source $eco_dir/eco_wires.tcl
+source $eco_dir/eco_route.tcl
 set block [ord::get_db_block]
 
 # Read for each corner, since one read without a corner left the fast corner's hold a few ps
@@ -165,16 +167,15 @@ if {$commands == 0} {
   # Guides for the nets without wires, from a global route of this session as in the
   # global-route stage
   source $eco_dir/route_layers.tcl
-  set access_args {}
-  foreach {name option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-      lappend access_args $option $::env($name)
-    }
-  }
   # Pin access and the detailed route run with every thread; the global route, which makes
   # timing updates, with one (see flow/eco_repair.tcl)
   set_thread_count $::env(NUM_CORES)
+  set access_args {}
+  foreach {option value} [eco_route_args] {
+    if {$option ne "-droute_end_iter"} {
+      lappend access_args $option $value
+    }
+  }
   pin_access {*}$access_args
   set_thread_count 1
   global_route -congestion_iterations 50
@@ -188,64 +189,13 @@ if {$commands == 0} {
   puts "eco: $unwired nets to route"
 
   global_connect
-  # The router can stop on a pin without an access point (DRT-1231) on a net that was not
-  # touched, whose old wire blocks the access. That net loses its wire too, and the route is
-  # run again, at most eight times. The error that the router raises is its bare code; the pin
-  # is named in its message, which this session's log holds (the run target writes it as
-  # 5_3_eco.log).
-  # The route stage's bound on the router's iterations holds here too.
-  set route_args {}
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  proc eco_pin_without_access {message} {
-    set pattern {Pin (\S+) does not have access point}
-    if {[regexp $pattern $message -> pin]} {
-      return $pin
-    }
-    set log [file join $::env(LOG_DIR) 5_3_eco.log]
-    if {![file exists $log]} {
-      return ""
-    }
-    set in [open $log]
-    set text [read $in]
-    close $in
-    set found [regexp -all -inline "DRT-1231\\\] $pattern" $text]
-    return [expr {[llength $found] ? [lindex $found end] : ""}]
-  }
-  set tried {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args} message]} {
-      break
-    }
-    set pin [eco_pin_without_access $message]
-    if {$attempt >= 8 || $pin eq "" || $pin in $tried} {
-      error "eco: detailed route failed: $message (pin without access: '$pin')"
-    }
-    lappend tried $pin
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: detailed route failed on pin $pin, whose instance is not found: $message"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: detailed route failed on pin $pin, whose net has no wire to remove: $message"
-    }
-    puts "eco: no access point on $pin; wire of net [$net getName] removed, route run again"
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets after the ECO"
-  }
-  # Slack after the ECO is read in the final report, from a new extraction
 }
 
-# Fill cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The route, fill cells and the finish's database (eco_route.tcl), with the constraints written
+# first, since a later session of the route reads none
+orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
+if {$commands == 0} {
+  eco_finish
+} else {
+  eco_route_and_finish $block
+}

@@ -78,6 +78,16 @@ set before [eco_state]
 # a transition and load repair ahead of the setup repair took run 18's worst setup slack from
 # -89.4 to -348.4 ps (1,061 buffers on 683 nets), where the setup repair alone had reached
 # +10.1 ps.
+# Useful skew ahead of the setup repair (flow/eco_skew.tcl), with the new clock nets routed by the
+# global router's incremental mode
+if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW) eq "1" && [sta::worst_slack_cmd max] < 0} {
+  source $eco_dir/eco_skew.tcl
+  global_route -start_incremental
+  eco_useful_skew
+  global_route -end_incremental
+  puts [format "eco_repair: setup WNS %.1f ps, hold WNS %.1f ps after the useful skew, estimated" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
