@@ -316,3 +316,13 @@ record check compares each run with them.
      - none in all four
      - not routed
      -
+   * - ``r33_eco_route_sessions.rst``
+     - the eco stage alone on run 30's routed database and repair, with a new session for the route after each stop on a pin without access point, 8 threads
+     - 100,026
+     -
+     - not timed
+     -
+     -
+     - none
+     - router's count 0 after iteration 6 of the third session (run 30's third attempt: a stale 6,469 to iteration 64)
+     -
