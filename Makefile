@@ -20,8 +20,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/physical.mk flow/core_size.tcl flow/macr
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/regions.tcl flow/release_regions.tcl flow/place_repair.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(PLACE_INPUTS) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(CTS_INPUTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
-ECO_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/eco_prepare.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl flow/eco_skew.tcl
-ECO_INPUTS := $(ROUTE_INPUTS) flow/eco.tcl flow/eco_load.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/eco_retry.tcl
+ECO_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_resize.tcl flow/eco_prepare.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_load.tcl flow/eco_skew.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) flow/route_resize.tcl flow/eco.tcl flow/eco_load.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/eco_retry.tcl
 FINISH_INPUTS := $(ECO_INPUTS) flow/final_report.tcl
 SIGNOFF := signoff/apurimac_l2.toml
 
@@ -78,9 +78,12 @@ grt: cts
 	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
+# The setup repair on the final global routes (flow/route_resize.tcl) runs ahead of the detailed
+# route. Its hook is set here rather than in flow/route.mk, so that the global-route stage's key
+# does not depend on it.
 route: grt
-	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_2_route.odb -- \
-	  $(ORFS) do-5_2_route
+	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) flow/route_resize.tcl --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_2_route.odb -- \
+	  $(ORFS) do-5_2_route PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_resize.tcl
 
 # Extraction and timing repair for the ECO (flow/eco_prepare.tcl): the parasitics of the routed
 # database and the repair's changes as commands. ECO_REPAIR=0 leaves the repair out, so that the
