@@ -5,7 +5,8 @@
 # leaf net, one buffer for all such registers of a leaf net. On run 30 all 131 endpoints that
 # missed setup at SS were registers whose own outputs had more slack than the miss plus 60 ps
 # (the response crossbar's data registers, bank 0's and bank 3's queue registers, the request
-# crossbar's age registers), and the worst path was captured 59 ps earlier than it was launched.
+# crossbar's age registers), and the worst path's capture clock arrived 59 ps before its launch
+# clock, with the early and late derates.
 # A register is taken only if its outputs keep twice the delay that it needs (the miss and the
 # setup margin) and its data inputs' hold slack covers that delay, the buffer being faster at FF
 # than at SS. The scan input is left to the hold repair that follows, since its paths are timed

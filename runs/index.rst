@@ -326,3 +326,13 @@ record check compares each run with them.
      - none
      - router's count 0 after iteration 6 of the third session (run 30's third attempt: a stale 6,469 to iteration 64)
      -
+   * - ``r34_useful_skew_trial.rst``
+     - the ECO's repair alone on run 30's routed database with useful skew (147 clock buffers), 6 threads; not routed
+     - 100,026
+     -
+     - -84.6 extracted before the repair; +10.1 on the repair's estimate (run 30: +10.0)
+     -
+     - -7.3 on the repair's estimate (run 30: +3.0)
+     - none
+     - not routed
+     -
