@@ -88,7 +88,15 @@ installs rumur from Debian for the protocol models.
 | `make views`, `make signoff` | hand-off views in build/views, and the whole build to GDS with `signoff run` and the project's own checks (`tests/own_checks.sh`); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 
 `make route` runs global and detailed routing, with the clock trunk held on
-M6 and M7 by `flow/route_layers.tcl`. The repair on global routes is given an
+M6 and M7 by `flow/route_layers.tcl` and both global routes in the router's
+resistance-aware mode (run 31). On the first route the design repair, the
+setup repair, the design repair again (the setup repair's moves left 203
+transition misses on run 30) and the hold repair run, then the whole design
+is routed again (`flow/route_repair.tcl`), and a setup repair that only
+resizes cells, on those final routes, runs ahead of the detailed route
+(`flow/route_resize.tcl`): on run 32 the route after the repair had moved
+the estimate from -25.0 to -75.8 ps, and this repair took it to +10.2 ps.
+The repair on global routes is given an
 iteration bound (`GRT_REPAIR_ITERATIONS` in `flow/route.mk`), but run 20's
 repair went on past it, and the number of threads set its time: 1,416
 iterations in 24 minutes at ten threads, against 1,010 in about 80 minutes
@@ -124,7 +132,13 @@ count), and on run 26 it took up parts of two trunk nets and left one open.
 Only the nets
 of new, resized or moved cells and the nets whose pins changed are then
 routed again, and the fill cells are
-placed. The kit's platform has no metal fill rules, so the GDS has fill
+placed. Where the router stops on a pin without an access point (DRT-1231),
+that net's wire is removed and the route runs again in a new session
+(`flow/eco_route.tcl`, `flow/eco_retry.tcl`), since in one session the
+router keeps the stopped route's markers and runs to its iteration bound
+(run 33). `ECO_USEFUL_SKEW=1` adds clock buffers in front of registers that
+miss setup with slack after them (`flow/eco_skew.tcl`); it is off, because
+its trial left a hold miss (run 34). The kit's platform has no metal fill rules, so the GDS has fill
 cells but no metal fill.
 
 Three settings bound the time of a run, and each is part of the key of the
