@@ -28,10 +28,14 @@ proc eco_route_args {} {
   return $args
 }
 
-proc eco_pin_without_access {message} {
+# Every pin that this session's router named without an access point: its threads can stop on
+# more than one pin in one iteration (run 32: two scan-enable pins, the second of which stopped
+# the next session)
+proc eco_pins_without_access {message} {
   set pattern {Pin (\S+) does not have access point}
+  set pins {}
   if {[regexp $pattern $message -> pin]} {
-    return $pin
+    lappend pins $pin
   }
   set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_3_eco"}]
   set log [file join $::env(LOG_DIR) $stem.log]
@@ -41,8 +45,12 @@ proc eco_pin_without_access {message} {
   set in [open $log]
   set text [read $in]
   close $in
-  set found [regexp -all -inline "DRT-1231\\\] $pattern" $text]
-  return [expr {[llength $found] ? [lindex $found end] : ""}]
+  foreach {match pin} [regexp -all -inline "DRT-1231\\\] $pattern" $text] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # Pins that earlier sessions of this ECO removed a wire for, one a line
@@ -71,26 +79,33 @@ proc eco_route_and_finish {block} {
   set tried [eco_tried_pins]
   if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
                 -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}[eco_route_args]} message]} {
-    set pin [eco_pin_without_access $message]
-    if {$pin eq "" || $pin in $tried || [llength $tried] >= 7} {
-      error "eco: detailed route failed: $message (pin without access: '$pin', earlier: $tried)"
+    set pins [eco_pins_without_access $message]
+    if {[llength $pins] == 0 || [llength $tried] >= 7} {
+      error "eco: detailed route failed: $message (pins without access: '$pins', earlier: $tried)"
     }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: detailed route failed on pin $pin, whose instance is not found: $message"
+    foreach pin $pins {
+      if {$pin in $tried} {
+        error "eco: detailed route failed on pin $pin again, after its net's wire was removed: $message"
+      }
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: detailed route failed on pin $pin, whose instance is not found: $message"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net eq "NULL"} {
+        error "eco: detailed route failed on pin $pin, which has no net: $message"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: no access point on $pin; wire of net [$net getName] removed"
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: detailed route failed on pin $pin, whose net has no wire to remove: $message"
-    }
-    odb::dbWire_destroy [$net getWire]
     set out [open $::env(RESULTS_DIR)/5_3_eco_tried.txt a]
-    puts $out $pin
+    puts $out [join $pins \n]
     close $out
     orfs_write_db $::env(RESULTS_DIR)/5_3_eco_retry.odb
-    puts "eco: no access point on $pin; wire of net [$net getName] removed, database written for a\
-      new session's route (attempt [expr {[llength $tried] + 2}])"
+    puts "eco: database written for a new session's route (attempt [expr {[llength $tried] + 2}])"
     return
   }
   if {![design_is_routed]} {
