@@ -6,7 +6,7 @@ Each row is one run of the flow on the full design at the slow corner (SS,
 and placement parasitics. A record of each run that decided something is
 beside this table.
 
-``signoff.csv`` holds the main figures of run 26's sign-off run, written by
+``signoff.csv`` holds the main figures of run 32's sign-off run, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); sign-off's
 record check compares each run with them.
 
@@ -316,6 +316,16 @@ record check compares each run with them.
      - none in all four
      - not routed
      -
+   * - ``r32_resistance_aware_full.rst``
+     - from run 30's tree: resistance-aware global routes, the design repair again after the setup repair, a sizing-only repair on the final global routes, the ECO's route in new sessions; ``make signoff`` at 14 threads, commit 860b34f; SIGNOFF FAIL
+     - 100,026
+     -
+     - -75.8 after the global-route stage; +10.2 after the repair on the final routes; -80.4 extracted after the detailed route; -73.0 at sign-off (403 endpoints)
+     - -5.98 at sign-off
+     - +3.4 at FF at sign-off
+     - none
+     - 0 routing violations and 0 DRC violations at sign-off
+     - 59.8%
    * - ``r33_eco_route_sessions.rst``
      - the eco stage alone on run 30's routed database and repair, with a new session for the route after each stop on a pin without access point, 8 threads
      - 100,026

@@ -30,22 +30,32 @@ limit at SS. Hold is met at every corner, and DRC, LVS and parasitics pass.
 The other failures are bookkeeping: the pending rows of drc, lvs and
 parasitics have nothing left to excuse and are now removed, and the record
 check wants `runs/signoff.csv` written again with `--record`, which this
-build has not had. The open items, with the best figure that a run has
+build has not had.
+
+Run 32 (`runs/r32_resistance_aware_full.rst`) ran the current flow (commit
+860b34f) from run 30's clock tree through `make signoff
+SIGNOFF_ARGS=--record`: resistance-aware global routes, the design repair
+again after the setup repair, a sizing-only repair on the final global
+routes and the ECO's route in new sessions. It is SIGNOFF FAIL with setup
+at -73.0 ps at SS (403 endpoints), worse than run 30, while routing is
+clean, data transition fell to 161 pins and hold is met (+3.4 ps at FF).
+`runs/signoff.csv` holds run 32's figures. The release stays run 30 at
+commit 7389d4b. The open items, with the best figure that a run has
 given:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Setup at SS in `func` | -31.7 ps, 131 endpoints, TNS -1.544 ns (run 30) | Nets from the south crossbar cross the SRAM band through ten wire buffers in a row. Half of the gap between the route's estimate and the extraction is clock skew, because the extracted clock trunk has 2.1 times the estimated resistance (run 30). The router's resistance-aware mode took the first global route from -129.2 to -33.4 ps (run 31), but it has not been used in a full run yet. |
-| Data transition | 247 pins over 100 ps at SS, worst 274.4 ps (run 30) | Wire-repair buffers on long nets across the channels. The ECO repairs no transition, because doing so took run 18's setup from -89.4 to -348.4 ps. |
-| Routing | 1 corner spacing on M5 beside the trunk net clk_branch_127_net (run 30) | Left by the ECO's route. |
-| Clock trunk on M6/M7 | 78.7% against at least 95% (run 30, routed) | The detailed router moves a fifth of the trunk to M4 and M5. |
-| Clock transition | 69.1 ps at SS at the input of one leaf buffer, clk_leaf_155 (run 30; 68.5 ps in run 25) | The same trunk wires on thin layers. |
+| Setup at SS in `func` | -31.7 ps, 131 endpoints, TNS -1.544 ns (run 30); run 32: -73.0 ps | Long nets between the banks and the response crossbar run through ten or more wire buffers in a row. The extraction reads far worse than the route's estimate (38.5 ps on run 30, 90.6 ps on run 32), and half of run 30's gap is clock skew, because the extracted clock trunk has 2.1 times the estimated resistance. Run 32's resistance-aware routes and repair on the final routes read better up to the extraction, but its ECO stopped at -20.0 ps on its estimate. |
+| Data transition | 161 pins over 100 ps at SS, worst 465.1 ps (run 32); run 30: 247, worst 274.4 ps | Wire-repair buffers on long nets across the channels. The ECO repairs no transition, because doing so took run 18's setup from -89.4 to -348.4 ps. |
+| Routing | 0 violations (run 32); run 30, the release: 1 corner spacing on M5 beside the trunk net clk_branch_127_net | Left by run 30's ECO route. Run 32's ECO routed in new sessions after each stop and ended clean. |
+| Clock trunk on M6/M7 | 78.7% against at least 95% (run 30, routed; run 32: 77.9%) | The detailed router moves a fifth of the trunk to M4 and M5. |
+| Clock transition | 69.1 ps at SS at the input of one leaf buffer, clk_leaf_155 (run 30; 68.5 ps in run 25; 73.2 ps in run 32) | The same trunk wires on thin layers. |
 
 `signoff/pending` lists each with its run. The own checks passed five of
 six steps; the clock tree step failed on the trunk share and the leaf
 transition. Run 30's views were read once (`runs/r30_release_build.rst`),
-and `signoff run --release` was started on the build but had not ended
-when this was written.
+and a `signoff run --release` on the build stopped at its drc check with
+the session, so it gave no verdict.
 
 ## Targets and results
 
