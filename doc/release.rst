@@ -67,3 +67,15 @@ They are setup at SS in ``func``, the data transition at 247 pins, the
 routing violation beside the trunk, the clock trunk's share of M6 and M7
 (78.7% against 95%) and the clock transition at one leaf buffer's input
 (69.1 ps against 60 ps). The last two are the project's own checks.
+
+After the release
+-----------------
+
+Run 32 (``runs/r32_resistance_aware_full.rst``) ran the flow of commit
+860b34f from release 1.0's clock tree through sign-off. Its routing is
+clean and 161 pins exceed the data transition limit, but its setup at SS is
+-73.0 ps, worse than the release's, so it is no release.
+``signoff/pending`` now carries run 32's figures beside the release's, and
+``runs/signoff.csv`` holds run 32's. The release's own routing violation is
+not in ``signoff/pending`` any more, because run 32 has none; it stays an
+open item of release 1.0.
