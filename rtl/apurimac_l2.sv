@@ -227,7 +227,9 @@ module apurimac_l2
   logic [BANKS-1:0]       inject_armed;
   logic                   inject_half;
   logic [38:0]            inject_mask;
+  logic                   inject_setting;
   logic [BANKS-1:0]       inject_done;
+  logic [BANKS-1:0]       inject_done_setting;
 
   // Resets
   l2_reset_sync u_sync_rst_n (
@@ -646,7 +648,9 @@ module apurimac_l2
     .inject_armed  (inject_armed[0]),
     .inject_half   (inject_half),
     .inject_mask   (inject_mask),
-    .inject_done   (inject_done[0])
+    .inject_setting (inject_setting),
+    .inject_done   (inject_done[0]),
+    .inject_done_setting (inject_done_setting[0])
   );
   l2_bank #(
     .BANK            (1),
@@ -675,7 +679,9 @@ module apurimac_l2
     .inject_armed  (inject_armed[1]),
     .inject_half   (inject_half),
     .inject_mask   (inject_mask),
-    .inject_done   (inject_done[1])
+    .inject_setting (inject_setting),
+    .inject_done   (inject_done[1]),
+    .inject_done_setting (inject_done_setting[1])
   );
   l2_bank #(
     .BANK            (2),
@@ -704,7 +710,9 @@ module apurimac_l2
     .inject_armed  (inject_armed[2]),
     .inject_half   (inject_half),
     .inject_mask   (inject_mask),
-    .inject_done   (inject_done[2])
+    .inject_setting (inject_setting),
+    .inject_done   (inject_done[2]),
+    .inject_done_setting (inject_done_setting[2])
   );
   l2_bank #(
     .BANK            (3),
@@ -733,7 +741,9 @@ module apurimac_l2
     .inject_armed  (inject_armed[3]),
     .inject_half   (inject_half),
     .inject_mask   (inject_mask),
-    .inject_done   (inject_done[3])
+    .inject_setting (inject_setting),
+    .inject_done   (inject_done[3]),
+    .inject_done_setting (inject_done_setting[3])
   );
 
   // Control
@@ -755,7 +765,9 @@ module apurimac_l2
     .inject_armed (inject_armed),
     .inject_half  (inject_half),
     .inject_mask  (inject_mask),
-    .inject_done  (inject_done)
+    .inject_setting (inject_setting),
+    .inject_done  (inject_done),
+    .inject_done_setting (inject_done_setting)
   );
 
 endmodule

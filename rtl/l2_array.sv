@@ -35,7 +35,9 @@ module l2_array
   input  logic        inject_armed,
   input  logic        inject_half,
   input  logic [38:0] inject_mask,
-  output logic        inject_done
+  input  logic        inject_setting,
+  output logic        inject_done,
+  output logic        inject_done_setting
 );
 
   // Head decode
@@ -300,6 +302,7 @@ module l2_array
   logic        inject_armed_registered;
   logic        inject_half_registered;
   logic [38:0] inject_mask_registered;
+  logic        inject_setting_registered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -315,6 +318,7 @@ module l2_array
     if (inject_armed) begin
       inject_half_registered <= inject_half;
       inject_mask_registered <= inject_mask;
+      inject_setting_registered <= inject_setting;
     end
   end
 
@@ -329,9 +333,12 @@ module l2_array
   logic [1:0][6:0]  merged_check;
   logic [1:0]       poisoned;
   logic             inject_spent;
+  logic             inject_spent_setting;
   logic             inject_hit;
 
-  assign inject_hit = inject_armed_registered & ~inject_spent & write_slot & store_write_half_written[inject_half_registered];
+  // A setting that has injected once is spent; a setting loaded since is not
+  assign inject_hit = inject_armed_registered & ~(inject_spent & (inject_spent_setting == inject_setting_registered)) &
+                      write_slot & store_write_half_written[inject_half_registered];
 
   for (genvar h = 0; h < 2; h++) begin : gen_merge
     for (genvar i = 0; i < 4; i++) begin : gen_byte
@@ -352,7 +359,9 @@ module l2_array
     assign write_word[h] = {merged_check[h] ^ {5'b0, {2{poisoned[h]}}}, merged[h]} ^ ({39{inject_hit & (inject_half_registered == h)}} & inject_mask_registered);
   end
 
-  // The control unit clears ARM a cycle or more after our registered pulse, so we ignore it until it falls
+  // The control unit clears ARM a cycle or more after our registered pulse, so we ignore the
+  // setting that injected until ARM falls or a new setting arrives. The done pulse carries the
+  // setting it used, so that the control unit clears only that setting's ARM.
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_spent <= 1'b0;
@@ -364,6 +373,13 @@ module l2_array
       end else if (~inject_armed_registered) begin
         inject_spent <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inject_hit) begin
+      inject_spent_setting <= inject_setting_registered;
+      inject_done_setting <= inject_setting_registered;
     end
   end
 

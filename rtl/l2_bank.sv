@@ -39,7 +39,9 @@ module l2_bank
   input  logic             inject_armed,
   input  logic             inject_half,
   input  logic [38:0]      inject_mask,
-  output logic             inject_done
+  input  logic             inject_setting,
+  output logic             inject_done,
+  output logic             inject_done_setting
 );
 
   // Four slots cover a store every cycle from lookup to acknowledge
@@ -193,7 +195,9 @@ module l2_bank
     .inject_armed       (inject_armed),
     .inject_half        (inject_half),
     .inject_mask        (inject_mask),
-    .inject_done        (inject_done)
+    .inject_setting     (inject_setting),
+    .inject_done        (inject_done),
+    .inject_done_setting (inject_done_setting)
   );
 
   // Pending table

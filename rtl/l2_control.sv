@@ -30,7 +30,9 @@ module l2_control
   output logic [BANKS-1:0]       inject_armed,
   output logic                   inject_half,
   output logic [38:0]            inject_mask,
-  input  logic [BANKS-1:0]       inject_done
+  output logic                   inject_setting,
+  input  logic [BANKS-1:0]       inject_done,
+  input  logic [BANKS-1:0]       inject_done_setting
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4C32_0100;
@@ -321,7 +323,25 @@ module l2_control
   end
 
   // Error injection
-  // A new INJECT write wins over a done pulse of the old setting in the same cycle.
+  // inject_setting changes with every INJECT write, and a bank's done pulse names the setting
+  // that it used. A bank takes a new setting two cycles after the write, and its done pulse comes
+  // a cycle after the store, so a store in the write's cycle or the next injects with the old
+  // setting and its done pulse arrives after the write. Only a done pulse of the setting now
+  // loaded clears ARM, and a new INJECT write wins over a done pulse in its own cycle. One bit
+  // tells the settings apart because two INJECT writes are more than three cycles apart: after
+  // serving one, acknowledge stays high until the request has crossed back low.
+  logic [BANKS-1:0] inject_done_current;
+
+  assign inject_done_current = inject_done & ~(inject_done_setting ^ {BANKS{inject_setting}});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_setting <= 1'b0;
+    end else if (write_inject) begin
+      inject_setting <= ~inject_setting;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_first <= 6'd0;
@@ -339,7 +359,7 @@ module l2_control
       inject_bank <= request_wdata[25:24];
       inject_half <= request_wdata[26];
       inject_arm <= request_wdata[31];
-    end else if (|inject_done) begin
+    end else if (|inject_done_current) begin
       inject_arm <= 1'b0;
     end
   end
