@@ -74,16 +74,21 @@ ECO_USEFUL_SKEW ?= 0
 ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_SL
 ECO_SKEW_ROUNDS ?= 2
 export ECO_USEFUL_SKEW ECO_SKEW_BUFFER ECO_SKEW_ROUNDS
+# ROUTE_RESISTANCE_AWARE=1: resistance-aware layer assignment in the global routes (flow/route.mk)
+ROUTE_RESISTANCE_AWARE ?= 0
+export ROUTE_RESISTANCE_AWARE
 grt: cts
-	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_1_grt.odb -- \
+	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --settings ROUTE_RESISTANCE_AWARE --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
-# The setup repair on the final global routes (flow/route_resize.tcl) runs ahead of the detailed
-# route. Its hook is set here rather than in flow/route.mk, so that the global-route stage's key
-# does not depend on it.
+# ROUTE_RESIZE=1 runs a sizing-only setup repair on the final global routes ahead of the detailed
+# route (flow/route_resize.tcl). On run 32 it took the estimate from -75.8 to +10.2 ps, and the
+# extraction after the detailed route read -80.4 ps, so it is off.
+ROUTE_RESIZE ?= 0
+export ROUTE_RESIZE
 route: grt
-	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) flow/route_resize.tcl --settings DETAILED_ROUTE_END_ITERATION --outputs $(RESULTS)/5_2_route.odb -- \
-	  $(ORFS) do-5_2_route PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_resize.tcl
+	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) flow/route_resize.tcl --settings DETAILED_ROUTE_END_ITERATION ROUTE_RESIZE --outputs $(RESULTS)/5_2_route.odb -- \
+	  $(ORFS) do-5_2_route $(if $(filter 1,$(ROUTE_RESIZE)),PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_resize.tcl)
 
 # Extraction and timing repair for the ECO (flow/eco_prepare.tcl): the parasitics of the routed
 # database and the repair's changes as commands. ECO_REPAIR=0 leaves the repair out, so that the

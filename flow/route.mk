@@ -4,10 +4,14 @@ ROUTE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 # The hook states the routing layers again, clock trunk included, ahead of the router, so that
 # the route does not rest on what earlier stages left in the database.
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)route_layers.tcl
-# -resistance_aware weighs each layer's resistance in the layer assignment, so long nets move up
-# to M6 and M7: on run 30's clock tree it took the first global route from -129.2 to -33.4 ps at
-# SS with no overflow (run 31). Both global routes of the stage use it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -resistance_aware -verbose
+# ROUTE_RESISTANCE_AWARE = 1 adds -resistance_aware to both global routes of the stage: each
+# layer's resistance then weighs in the layer assignment, so long nets move up to M6 and M7. It
+# took the first global route from -129.2 to -33.4 ps at SS on run 30's clock tree (run 31), but
+# the extraction after the detailed route read -80.4 ps against run 30's -84.6 (run 32), so the
+# gain stays in the estimate, and it is off.
+ROUTE_RESISTANCE_AWARE ?= 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 \
+  $(if $(filter 1,$(ROUTE_RESISTANCE_AWARE)),-resistance_aware) -verbose
 
 # Repair on global routes, then a full route again (route_repair.tcl) in place of the stock
 # repair, whose incremental route ended in congestion in run 13
