@@ -1460,6 +1460,75 @@ module apurimac_l2_tb;
     expect_ecc_registers("after the double error pairs");
   endtask
 
+  // A store swept across an INJECT write that re-arms the same half: the store's macro write
+  // falls before, in or after the cycle in which the write takes effect. Interface, Error
+  // injection: a write of INJECT in the cycle of an injection takes effect after it, and ARM
+  // clears only when a write has used the setting. So the store injects either the old setting,
+  // and the new one then stays armed and injects the next write of that half, or the new one,
+  // and ARM is clear. The old setting flips data bit 2, the new one bit 30, and the log's
+  // syndrome tells them apart. A core read takes the whole line, and the log keeps the last
+  // single error that it meets, so each store here has a line of its own in the bank: lines 216
+  // to 247 for the swept stores and from 172 for the stores after them, which no other part of
+  // this run writes.
+  task automatic inject_rearm_sweep(int bank, int half);
+    localparam int OLD_BIT = 2;
+    localparam int NEW_BIT = 30;
+    logic [31:0] old_value = inject_value(bank, half, OLD_BIT, 1, 0, 0);
+    logic [31:0] new_value = inject_value(bank, half, NEW_BIT, 1, 0, 0);
+    logic [31:0] data;
+    bit error;
+    int target;
+    int old_first = 0;
+    int new_first = 0;
+    longint base;
+    cycle_limit = cycle + 40000;
+    apb_write(CLEAR, 32'h2);
+    ecc_clear_log();
+    for (int d = 0; d < 32; d++) begin
+      target = word(bank, 216 + d, d % 8, half);
+      apb_write(INJECT, old_value);
+      arm_injection(bank, half, injection_mask(OLD_BIT, 1, 0, 0));
+      base = cycle;
+      agents[d % CORES].store(target, $urandom(), 4'hf, base + d);
+      apb_write(INJECT, new_value);
+      wait_idle(200, "store swept across an INJECT write");
+      agents[(d + 1) % CORES].read(target);
+      wait_idle(100, "read of the swept store");
+      apb_transfer(0, LOG_SYNDROME, 0, data, error);
+      if (!error && data == {25'b0, COLUMNS[OLD_BIT*7 +: 7]}) begin
+        // The old setting injected: the new one must still be armed and inject the next write
+        old_first++;
+        apb_expect(INJECT, new_value, $sformatf("INJECT after a store %0d cycles into the sweep used the old setting", d));
+        apb_expect(STATUS, 32'h3, $sformatf("STATUS after a store %0d cycles into the sweep used the old setting", d));
+        if (old_first > 27)
+          fail("bench: the INJECT write sweep has no line left for the store after the old setting");
+        arm_injection(bank, half, injection_mask(NEW_BIT, 1, 0, 0));
+        agents[(d + 2) % CORES].store(word(bank, 171 + old_first, d % 8, half), $urandom(), 4'hf);
+        wait_idle(100, "store after the old setting injected");
+        expect_injection_done("the store after the old setting injected");
+        agents[(d + 3) % CORES].read(word(bank, 171 + old_first, d % 8, half));
+        wait_idle(100, "read of the store after the old setting injected");
+        apb_expect(LOG_SYNDROME, {25'b0, COLUMNS[NEW_BIT*7 +: 7]},
+                   $sformatf("LOG_SYNDROME of the store after the old setting injected, %0d cycles into the sweep", d));
+      end else if (!error && data == {25'b0, COLUMNS[NEW_BIT*7 +: 7]}) begin
+        new_first++;
+        apb_expect(INJECT, new_value & 32'h7fff_ffff, $sformatf("INJECT after a store %0d cycles into the sweep used the new setting", d));
+        apb_expect(STATUS, 32'h1, $sformatf("STATUS after a store %0d cycles into the sweep used the new setting", d));
+        // The bench's model gave this store the old setting; the data reads the same, and the log is cleared below
+        inject_armed = 0;
+      end else begin
+        fail($sformatf("LOG_SYNDROME reads %08x (pslverr %b) after a store %0d cycles into the sweep", data, error, d));
+      end
+      apb_write(CLEAR, 32'h2);
+      ecc_clear_log();
+    end
+    expect_ecc_registers("after the INJECT write sweep");
+    $display("INJECT write sweep of bank %0d, half %0d: old setting used first %0d times, new setting %0d times", bank,
+             half, old_first, new_first);
+    if (old_first == 0 || new_first == 0)
+      fail("the INJECT write sweep did not reach both orders");
+  endtask
+
   // Every core reads a beat with a double error, then stores a byte into it
   task automatic double_error_every_core(int bank);
     int target = word(bank, 24, 5, 1);
@@ -1594,6 +1663,8 @@ module apurimac_l2_tb;
     ecc_sweep();
     ecc_column_sweep();
     ecc_double_pairs(2, 1);
+    for (int bank = 0; bank < BANKS; bank++)
+      inject_rearm_sweep(bank, bank % 2);
   endtask
 
   // AXI
