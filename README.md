@@ -18,9 +18,13 @@ cells only, no wires): macros dark grey, directories red, queue, lookup
 and pending tables orange, read path green, response buffers blue, core
 ports magenta, fabric port and control cyan, crossbars olive.
 
-**Status: not signed off.** The RTL is frozen at commit 90ca7f8 and the
-outline is fixed (die 284.688 x 285.120 um, 81,170 um2; doc/plan.rst, RTL
-freeze). Run 30 is the release build: `make signoff` from a clean checkout
+**Status: not signed off.** The outline is fixed (die 284.688 x 285.120 um,
+81,170 um2; doc/plan.rst, RTL freeze). The RTL was frozen at commit 90ca7f8
+and has changed once since, at commit 67b8d82: an INJECT write that meets an
+injection of the old setting no longer loses its ARM (the INJECT write sweep
+of `test=ecc` failed before the change). Run 30 and run 32 were laid out
+from the RTL before that change, and no layout of the changed RTL has
+reached sign-off yet. Run 30 is the release build: `make signoff` from a clean checkout
 of commit 7389d4b with an empty build folder, at 14 threads: 5 hours 51
 minutes to the GDS and 51 more for the sign-off run
 (`runs/r30_release_build.rst`). Its
@@ -40,8 +44,10 @@ routes and the ECO's route in new sessions. It is SIGNOFF FAIL with setup
 at -73.0 ps at SS (403 endpoints), worse than run 30, while routing is
 clean, data transition fell to 161 pins and hold is met (+3.4 ps at FF).
 `runs/signoff.csv` holds run 32's figures. The release stays run 30 at
-commit 7389d4b. The open items, with the best figure that a run has
-given:
+commit 7389d4b. Since then the resistance-aware routes and the repair on
+the final routes are options and off (commit 287fc0b), because run 32's
+extraction after the detailed route was no better than run 30's. The open
+items, with the best figure that a run has given:
 
 | Item | Best figure | Cause |
 |---|---|---|
@@ -51,7 +57,15 @@ given:
 | Clock trunk on M6/M7 | 78.7% against at least 95% (run 30, routed; run 32: 77.9%) | The detailed router moves a fifth of the trunk to M4 and M5. |
 | Clock transition | 69.1 ps at SS at the input of one leaf buffer, clk_leaf_155 (run 30; 68.5 ps in run 25; 73.2 ps in run 32) | The same trunk wires on thin layers. |
 
-`signoff/pending` lists each with its run. The own checks passed five of
+`signoff/pending` lists each with its run. Its rows for `slack` and
+`electrical` name their items, `setup/func/SS` and `slew/*`, so any other
+miss of those checks (hold at any corner, recovery, removal, clock gating,
+pulse width, capacitance, fanout or port buffers) fails the sign-off run.
+Hold met at every corner in runs 30 and 32 (+2.2 ps and +3.4 ps at FF).
+Their capacitance, fanout and port-buffer items were not recorded one by
+one, and no sign-off run has judged them under these rows yet. The `slew`
+items also hold the clock pins, since the check does not split them from
+data pins. The own checks passed five of
 six steps; the clock tree step failed on the trunk share and the leaf
 transition. Run 30's views were read once (`runs/r30_release_build.rst`),
 and a `signoff run --release` on the build stopped at its drc check with
@@ -98,14 +112,16 @@ installs rumur from Debian for the protocol models.
 | `make views`, `make signoff` | hand-off views in build/views, and the whole build to GDS with `signoff run` and the project's own checks (`tests/own_checks.sh`); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 
 `make route` runs global and detailed routing, with the clock trunk held on
-M6 and M7 by `flow/route_layers.tcl` and both global routes in the router's
-resistance-aware mode (run 31). On the first route the design repair, the
-setup repair, the design repair again (the setup repair's moves left 203
-transition misses on run 30) and the hold repair run, then the whole design
-is routed again (`flow/route_repair.tcl`), and a setup repair that only
-resizes cells, on those final routes, runs ahead of the detailed route
-(`flow/route_resize.tcl`): on run 32 the route after the repair had moved
-the estimate from -25.0 to -75.8 ps, and this repair took it to +10.2 ps.
+M6 and M7 by `flow/route_layers.tcl`. On the first route the design repair,
+the setup repair, the design repair again (the setup repair's moves left
+203 transition misses on run 30) and the hold repair run, then the whole
+design is routed again (`flow/route_repair.tcl`). Two options are off:
+`ROUTE_RESISTANCE_AWARE=1` puts both global routes in the router's
+resistance-aware mode (run 31), and `ROUTE_RESIZE=1` runs a setup repair
+that only resizes cells on the final global routes, ahead of the detailed
+route (`flow/route_resize.tcl`). With both, run 32's estimate after the
+route read +10.2 ps and its extraction -80.4 ps, against run 30's -84.6 ps
+without them.
 The repair on global routes is given an
 iteration bound (`GRT_REPAIR_ITERATIONS` in `flow/route.mk`), but run 20's
 repair went on past it, and the number of threads set its time: 1,416
