@@ -89,6 +89,7 @@ Clocks
      - the APB port and scan chain 8
 
 ``pclk`` is asynchronous to ``clk``. No phase or frequency relation is needed.
+``pclk`` may stop between APB transfers while ``presetn`` is high.
 Both have 30 ps of setup and 8 ps of hold uncertainty in the constraints.
 
 The block's ``clk`` tree starts at the west pin. Its limits are 350 ps of
@@ -134,8 +135,9 @@ delay in their clock-to-output arcs.
 Resets and their sequencing
 ---------------------------
 
-Both resets are active low and asynchronous at the pin. Inside, each passes a
-two-flop synchronizer of its own clock and resets the logic synchronously, so
+Both resets are active low and asynchronous at the pin. Inside, each is
+synchronized to its own clock and resets the logic synchronously (see
+Apurimac-L2 interface, section Clocks and resets), so
 its clock must run while the reset is asserted. A reset must be held for at
 least four cycles of its own clock. Each pin is timed only to the first
 synchronizer flop, with a maximum delay of one ``clk`` period from the pin.
@@ -152,14 +154,16 @@ The sequence is as follows:
    running.
 #. Release them in any order. The masters may present requests at once.
 #. The block clears its directory and queues and writes every word of its
-   memory with zero and valid check bits. This takes 2,048 cycles plus the
-   synchronizer, about 2.3 us at 900 MHz. All readies stay low until then.
+   memory with zero and valid check bits. All readies stay low until then,
+   about 2.3 us at 900 MHz. The edge at which the first transfer can be taken
+   is given in Apurimac-L2 interface, section Resets.
 #. The ports open. Software can see this as STATUS.READY over APB.
 
 ``presetn`` resets the APB side alone and can be asserted at any time. Core
 and fabric traffic goes on, and the counters, log and INJECT keep their
-values. The order in which ``rst_n`` and ``presetn`` are released is free. An
-APB transfer that is open during a main reset ends with ``apb_pslverr``.
+values. The order in which ``rst_n`` and ``presetn`` are released is free. For
+an APB transfer that is open during a main reset, see Apurimac-L2 interface,
+section Resets, APB against a main reset.
 
 Port timing
 -----------

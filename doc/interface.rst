@@ -48,7 +48,9 @@ Clocks and resets
        netlist.
 
 Each reset passes a two-flop synchronizer of its own clock, and every register
-that needs a reset is reset synchronously from its output. A reset must be
+that needs a reset is reset synchronously. ``presetn`` reaches the registers
+straight from its synchronizer, and ``rst_n`` reaches them through the
+synchronizer and one more register. A reset must be
 held for at least four cycles of its own clock.
 
 Address map
@@ -179,6 +181,9 @@ There are six core ports. The signals of core ``i`` (0 to 5) carry the prefix
      - 6
      - ``inv_id`` of the invalidation being acknowledged
 
+Once ``req_valid`` is high, it and the request's fields hold until
+``req_ready`` is high. The tag is returned unchanged and never checked.
+
 Line read
    A request with ``req_write`` low reads the line that holds ``req_addr``.
    The block returns eight beats on consecutive cycles, the requested beat
@@ -296,8 +301,9 @@ Errors
    ``arlen + 1`` beats of zero data. A write beat whose half is found
    uncorrectable under a partial store gives SLVERR on B. A read beat with an
    uncorrectable half gives SLVERR on that R beat. ``wlast`` is not used to
-   end a burst: the burst ends after ``awlen + 1`` beats. A W beat whose
-   ``wlast`` does not match that count gives SLVERR on B. Every other
+   end a burst: the burst ends after ``awlen + 1`` beats. A burst in which a
+   W beat's ``wlast`` does not match that count gives SLVERR on B, and its
+   beats are written. Every other
    response is OKAY.
 
 Ordering
@@ -307,7 +313,7 @@ Ordering
    that needs a read to see a write waits for its B. The block never holds
    a bank on ``axi_rready`` or ``axi_bready``. It issues a read beat to a bank
    only when there is room for the data inside the port, and stops taking AR
-   and W beats while that room is full.
+   while that room is full.
 
 Latency
    With no other traffic, the first R beat of a read comes 8 cycles after
@@ -410,23 +416,29 @@ Resets
 ------
 
 Main reset (``rst_n``)
-   While ``rst_n`` is asserted, and until memory initialization has ended,
-   ``req_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low,
-   ``rsp_valid``, ``inv_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low,
-   and ``ack_valid`` is ignored. Open transactions are dropped: no further
-   beat or acknowledge of a request accepted before the reset is sent. After
+   From the fourth rising edge of ``clk`` after ``rst_n`` falls (the first
+   edge that samples it low being the first) until memory initialization has
+   ended, ``req_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready``
+   are low, ``rsp_valid``, ``inv_valid``, ``axi_bvalid`` and ``axi_rvalid``
+   are low, and ``ack_valid`` is ignored. Open transactions are dropped, and
+   no further beat or acknowledge of them is sent. A transfer taken at one of
+   those four edges is dropped with the other open transfers. After
    the reset, every bank writes zero, with valid check bits, to all of its
-   2048 words. This takes 2048 cycles plus the synchronizer, after which the
-   ports open and every word reads as zero. The directory is cleared, so
+   2048 words. The readies are first sampled high at the 2053rd rising edge
+   of ``clk`` after the first one that samples ``rst_n`` high, so the first
+   transfer can be taken there, and every word then reads as zero. The
+   directory is cleared, so
    every line has no sharer. The counters, the log and INJECT are cleared.
    The masters must be reset with the block, since their open transfers are
    lost.
 
 APB reset (``presetn``)
-   A reset of the APB domain alone ends any open APB transfer.
-   ``apb_pready`` is low during the reset. A write that the ``clk`` domain
-   has already carried out when ``presetn`` is asserted keeps its effect,
-   and any other open transfer has none. The counters, the log and INJECT,
+   A reset of the APB domain alone ends any open APB transfer. Until the
+   third rising edge of ``pclk`` after ``presetn`` falls (counted as for the
+   main reset), an open transfer can still be carried out and can end with
+   ``apb_pready``. From that edge ``apb_pready`` is low and no transfer
+   starts. Software reads back the registers that its last write changed.
+   The counters, the log and INJECT,
    which live in the ``clk`` domain, keep their values, and traffic on the
    core and fabric ports goes on.
 
@@ -451,8 +463,10 @@ Where requests meet
 
 The bank's lookup stage serves one access per cycle and decides the order of
 every collision. Between two requests that reach one bank's queue, the older
-goes first (arrival at the crossbar, ties by the lower port number, the
-fabric being port 6).
+goes first. A request's age counts from the cycle in which it becomes the
+front of its port's queue in the crossbar, which is its arrival there or the
+cycle in which the port's earlier request leaves. Ties go to the lower port
+number, the fabric being port 6.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +477,8 @@ fabric being port 6).
      - Both are written in the order of the bank's lookup. The word ends with
        the later store's bytes over the earlier one's. The later store
        invalidates the earlier writer, which the directory lists, and is
-       acknowledged after it.
+       acknowledged only after the earlier writer has acknowledged that
+       invalidation. The two store acknowledges may come in either order.
    * - Two cores on one line, read and read
      - Both are served in lookup order and both become sharers.
    * - A read racing a store of another core
@@ -495,8 +510,10 @@ fabric being port 6).
        Stores that send no invalidation need no entry.
    * - Full bank queue
      - The crossbar stops granting that bank. Behind the bank's four-entry
-       queue, each port holds up to three requests in its crossbar queue and
-       two in its own buffer, and ``req_ready`` falls once these are full.
+       queue (the access waiting in lookup is the queue's head), each port
+       holds up to three requests in its crossbar queue and two in its own
+       buffer, and ``req_ready`` falls once these are full, so one core can
+       have nine requests taken for a blocked bank.
        Requests to other banks from other ports go on.
    * - ``inv_ready`` held low
      - Invalidations to that core wait. Stores that invalidate it are not

@@ -78,14 +78,11 @@ A test of the R1 case, for example, reads as follows::
     assert store.acknowledged and late.beats[1].data >> 32 == 0xCAFEF00D
 
 Where the specification leaves a choice open, the model makes one. A test
-must treat the first two as free, and the others should be settled in the
+must treat the first as free, and the others should be settled in the
 specification.
 
 - A store takes the lowest free pending entry, so ``inv_id`` is taken from the
   invalidation and never predicted.
-- Within a beat the low half is checked and logged before the high half, and
-  beats are checked in the order they are returned. This decides which error
-  the log names when two single errors are found by one access.
 - A partial store checks only the half it merges into, and the other half of
   the beat is neither read nor counted.
 - A write to a read-only register is ignored and ends without ``pslverr``.
@@ -102,6 +99,9 @@ therefore not represented. A line read returns all eight beats at once, so a
 main reset can't cut one in the middle, and an APB call can't be cut by a
 reset either. Memory initialization takes no time. The order of responses of
 one core to one bank is the order of the calls, and a test keeps it itself.
+The model checks the two halves of a beat one after the other, so of two
+single errors in one beat it logs the high half, where the block logs the low
+half (see APB port, ECC errors, in the specification).
 
 Directed check
 --------------

@@ -154,8 +154,10 @@ than one entry. The full rules are in doc/protocol.rst.
 
 Clock gates, synchronizers and SRAMs appear only inside their wrappers. Clock
 gates are the kit's ICG cells with their test enable on ``scan_en``. Each
-reset input passes a two-flop synchronizer of its own clock, and every
-register that needs a reset is reset synchronously from it.
+reset input passes a two-flop synchronizer of its own clock. ``presetn``
+resets the APB registers straight from it. ``rst_n`` reaches the registers
+through one more register, a copy for each unit placed beside that unit, and
+every register that needs a reset is reset synchronously from its copy.
 
 Pipeline
 --------
@@ -312,8 +314,10 @@ filled to only about 20%.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 90ca7f8, the last commit that changed ``rtl/``.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 90ca7f8. Later RTL changes need a reason from a
+report, a review or a failing test. One has followed, from a failing test
+of error injection: a bank's done pulse names the INJECT setting that it
+used (commit 67b8d82).
 Synthesis of the frozen RTL (run 12) measures 15,335.1 um2 of cells, with the
 21,415 flops counted as ``SDFH`` scan flops, and 27,095.8 um2 of macros. At
 54% the core is a near square of 280.368 x 280.800 um (53.9%, with the width

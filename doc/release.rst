@@ -79,3 +79,10 @@ clean and 161 pins exceed the data transition limit, but its setup at SS is
 ``runs/signoff.csv`` holds run 32's. The release's own routing violation is
 not in ``signoff/pending`` any more, because run 32 has none; it stays an
 open item of release 1.0.
+
+The RTL has changed once since release 1.0 (commit 67b8d82). In release
+1.0, an INJECT write that meets an injection of the old setting can lose
+the new setting's ARM, and the new setting then injects nothing. Software
+that re-arms INJECT for a bank and half must not store there until the
+write has ended, or must read INJECT back and write it again if ARM is
+clear. No layout of the changed RTL has been signed off.
