@@ -23,8 +23,12 @@ ports magenta, fabric port and control cyan, crossbars olive.
 and has changed once since, at commit 67b8d82: an INJECT write that meets an
 injection of the old setting no longer loses its ARM (the INJECT write sweep
 of `test=ecc` failed before the change). Run 30 and run 32 were laid out
-from the RTL before that change, and no layout of the changed RTL has
-reached sign-off yet. Run 30 is the release build: `make signoff` from a clean checkout
+from the RTL before that change. Run 35 (`runs/r35_injection_fix_build.rst`)
+builds the changed RTL with the current flow from an empty build folder.
+It was stopped during the ECO's setup repair, with the detailed route
+clean and setup at -153.9 ps on the extraction before that repair, so no
+layout of the changed RTL has a GDS or a sign-off verdict yet. Run 30 is
+the release build: `make signoff` from a clean checkout
 of commit 7389d4b with an empty build folder, at 14 threads: 5 hours 51
 minutes to the GDS and 51 more for the sign-off run
 (`runs/r30_release_build.rst`). Its
