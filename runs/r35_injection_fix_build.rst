@@ -56,7 +56,8 @@ minutes (run 30: 16) and ended with no overflow.
 
 The setup repair on the first global route reached -8.4 ps, better than
 run 30's -21.8, but the whole design routed again read -142.5 ps. The worst
-path on the first route's report runs from the request crossbar's queue 2
+path in the stage's report on the first route, before its repair
+(-100.6 ps), runs from the request crossbar's queue 2
 entry (``u_request_crossbar.g_queue[2].entry_bank[0][3]``) to its age
 matrix (``u_request_crossbar.older[34]``), through 18 wire buffers in
 five chains, so the crossbar's choice logic spans the die. The second
