@@ -347,10 +347,10 @@ record check compares each run with them.
      - not routed
      -
    * - ``r35_injection_fix_build.rst``
-     - the changed RTL (commit 67b8d82) from an empty build folder, route options off, 14 threads, commit 287fc0b; stopped during the ECO's setup repair
+     - the changed RTL (commit 67b8d82) from an empty build folder, route options off, 14 threads, commit 287fc0b; stopped during the ECO's hold repair
      - 100,341
      -
-     - -14.1 after the placement repair; -76.9 after the tree; -8.4 after the repair on the first global route; -142.5 on the second full route; -153.9 extracted after the detailed route
+     - -14.1 after the placement repair; -76.9 after the tree; -8.4 after the repair on the first global route; -142.5 on the second full route; -153.9 extracted after the detailed route; -1.6 on the ECO's setup repair estimate
      - -20.6 after the tree
      - -4.7 on the second full route
      - none

@@ -15,7 +15,7 @@ second design repair and the ECO's route in new sessions. The testbench of
 commit 6458b7f ran at the same time on the same machine, at most eight
 threads, and a CI check at four.
 
-The build was stopped during the ECO's setup repair, so this record gives
+The build was stopped during the ECO's hold repair, so this record gives
 the stages that had ended. It has no sign-off verdict.
 
 Stage times and results
@@ -43,6 +43,8 @@ Detailed route               1:06:12    59:15      0 violations after iteration 
 ECO extraction               about 8               setup -153.9 ps, hold -34.8 ps, 114
                                                    transition misses (run 30: -84.6 ps,
                                                    -19.0 ps)
+ECO setup repair             about 25              -153.9 to -1.6 ps on its estimate, 719
+                                                   cells resized (run 30: +10.0 ps)
 ============================ ========== ========== ========================================
 
 The placement repair ran its 20% of the violating endpoints (298 of 1,491)
@@ -69,15 +71,15 @@ The detailed route's violations went 63,839, 16,079, 14,813, 1,247, 214,
 database read 11.4 ps worse than the second global route's estimate, where
 run 30's read 38.5 ps worse and run 32's 90.6 ps. Its setup repair, which
 only resizes cells and swaps threshold voltages and pins, took the
-worst slack from -153.9 ps to -73.4 ps in its first 30 of 1,322 violating
-endpoints.
+worst slack from -153.9 ps to -1.6 ps on its estimate, with 719 cells
+resized (515 of them to a faster threshold voltage) and 2 endpoints left
+over. Its hold repair then began on 1,901 endpoints.
 
 Not done
 --------
 
-The build was stopped during the ECO's setup repair, so the ECO's hold repair
-and route, the GDS, the sign-off run, the own checks and the views were not
-run. The build folder holds every stage up to the detailed route, and
+The build was stopped during the ECO's hold repair, so the ECO's route,
+the GDS, the sign-off run, the own checks and the views were not run. The build folder holds every stage up to the detailed route, and
 ``make signoff`` on it goes on from the ECO. If the folder is lost, the
 build must start again from synthesis. Which of the netlist's changes
 moved the global route's estimate from run 30's -46.1 ps to -142.5 ps was

@@ -25,8 +25,9 @@ injection of the old setting no longer loses its ARM (the INJECT write sweep
 of `test=ecc` failed before the change). Run 30 and run 32 were laid out
 from the RTL before that change. Run 35 (`runs/r35_injection_fix_build.rst`)
 builds the changed RTL with the current flow from an empty build folder.
-It was stopped during the ECO's setup repair, with the detailed route
-clean and setup at -153.9 ps on the extraction before that repair, so no
+It was stopped during the ECO's hold repair, with the detailed route
+clean and setup at -153.9 ps on the extraction and -1.6 ps on the ECO's
+repair estimate after it (run 30: +10.0 ps, which signed off at -31.7), so no
 layout of the changed RTL has a GDS or a sign-off verdict yet. Run 30 is
 the release build: `make signoff` from a clean checkout
 of commit 7389d4b with an empty build folder, at 14 threads: 5 hours 51
