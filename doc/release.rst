@@ -75,14 +75,26 @@ Run 32 (``runs/r32_resistance_aware_full.rst``) ran the flow of commit
 860b34f from release 1.0's clock tree through sign-off. Its routing is
 clean and 161 pins exceed the data transition limit, but its setup at SS is
 -73.0 ps, worse than the release's, so it is no release.
-``signoff/pending`` now carries run 32's figures beside the release's, and
-``runs/signoff.csv`` holds run 32's. The release's own routing violation is
-not in ``signoff/pending`` any more, because run 32 has none; it stays an
-open item of release 1.0.
+``signoff/pending`` carries the figures of runs 32 and 35 beside the
+release's, and ``runs/signoff.csv`` holds run 35's. The release's own
+routing violation is not in ``signoff/pending``, because runs 32 and 35
+have none; it stays an open item of release 1.0.
 
 The RTL has changed once since release 1.0 (commit 67b8d82). In release
 1.0, an INJECT write that meets an injection of the old setting can lose
 the new setting's ARM, and the new setting then injects nothing. Software
 that re-arms INJECT for a bank and half must not store there until the
 write has ended, or must read INJECT back and write it again if ARM is
-clear. No layout of the changed RTL has been signed off.
+clear.
+
+Run 35 (``runs/r35_injection_fix_build.rst``) laid out the changed RTL with
+the flow of commit 287fc0b, from an empty build folder to the GDS, the
+sign-off run, the own checks and the views. Its verdict is SIGNOFF OPEN:
+only the pending items fail, setup at SS in ``func`` at -76.6 ps (261
+endpoints) and data transition at 135 pins. Its routing is clean and hold
+is met (+2.7 ps at FF), but its setup is worse than release 1.0's and its
+clock tree misses insertion (384.2 ps), skew (86.8 ps) and clock
+transition (82.2 ps) at SS in the project's own check. It is not a release, and
+``signoff run --release`` has not been run on it. Its views were written,
+and each constraints file loaded alone with no warning, but the views were
+not otherwise read.

@@ -6,7 +6,7 @@ Each row is one run of the flow on the full design at the slow corner (SS,
 and placement parasitics. A record of each run that decided something is
 beside this table.
 
-``signoff.csv`` holds the main figures of run 32's sign-off run, written by
+``signoff.csv`` holds the main figures of run 35's sign-off run, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); sign-off's
 record check compares each run with them.
 
@@ -347,12 +347,12 @@ record check compares each run with them.
      - not routed
      -
    * - ``r35_injection_fix_build.rst``
-     - the changed RTL (commit 67b8d82) from an empty build folder, route options off, 14 threads, commit 287fc0b; stopped during the ECO's hold repair
+     - the changed RTL (commit 67b8d82) from an empty build folder, route options off, 14 threads, commit 287fc0b; stopped during the ECO's hold repair and taken on from the detailed route at commit b5117f9 to GDS, sign-off, own checks and views; SIGNOFF OPEN
      - 100,341
-     -
-     - -14.1 after the placement repair; -76.9 after the tree; -8.4 after the repair on the first global route; -142.5 on the second full route; -153.9 extracted after the detailed route; -1.6 on the ECO's setup repair estimate
-     - -20.6 after the tree
-     - -4.7 on the second full route
+     - 134,851 logic cells (``tests/check_electrical.py``)
+     - -14.1 after the placement repair; -76.9 after the tree; -8.4 after the repair on the first global route; -142.5 on the second full route; -153.9 extracted after the detailed route; -76.6 at sign-off (SS, ``func``, 261 endpoints)
+     - -20.6 after the tree; -2.979 at sign-off
+     - +2.7 at sign-off (FF)
      - none
-     - 0 router violations after the detailed route
-     -
+     - 0 routing violations and 0 DRC violations at sign-off
+     - 60% (finish report)

@@ -13,86 +13,86 @@ OpenROAD-flow-scripts and our own hooks.
 
 ![Placed layout](runs/layout.png)
 
-The picture is run 30's final database, the release build (`flow/layout_picture.py`,
-cells only, no wires): macros dark grey, directories red, queue, lookup
-and pending tables orange, read path green, response buffers blue, core
-ports magenta, fabric port and control cyan, crossbars olive.
+The picture is run 35's final database, the layout of the current RTL
+(`flow/layout_picture.py`, cells only, no wires): macros dark grey,
+directories red, queue, lookup and pending tables orange, read path green,
+response buffers blue, core ports magenta, fabric port and control cyan,
+crossbars olive.
 
 **Status: not signed off.** The outline is fixed (die 284.688 x 285.120 um,
 81,170 um2; doc/plan.rst, RTL freeze). The RTL was frozen at commit 90ca7f8
-and has changed once since, at commit 67b8d82: an INJECT write that meets an
-injection of the old setting no longer loses its ARM (the INJECT write sweep
-of `test=ecc` failed before the change). Run 30 and run 32 were laid out
-from the RTL before that change. Run 35 (`runs/r35_injection_fix_build.rst`)
-builds the changed RTL with the current flow from an empty build folder.
-It was stopped during the ECO's hold repair, with the detailed route
-clean and setup at -153.9 ps on the extraction and -1.6 ps on the ECO's
-repair estimate after it (run 30: +10.0 ps, which signed off at -31.7), so no
-layout of the changed RTL has a GDS or a sign-off verdict yet. Run 30 is
-the release build: `make signoff` from a clean checkout
-of commit 7389d4b with an empty build folder, at 14 threads: 5 hours 51
-minutes to the GDS and 51 more for the sign-off run
-(`runs/r30_release_build.rst`). Its
-sign-off verdict is SIGNOFF FAIL. Setup at SS misses by 31.7 ps, and the
-layout has one routing violation and 247 pins over the data transition
-limit at SS. Hold is met at every corner, and DRC, LVS and parasitics pass.
-The other failures are bookkeeping: the pending rows of drc, lvs and
-parasitics have nothing left to excuse and are now removed, and the record
-check wants `runs/signoff.csv` written again with `--record`, which this
-build has not had.
+and has changed once since, at commit 67b8d82: an INJECT write that meets
+an injection of the old setting no longer loses its ARM (the INJECT write
+sweep of `test=ecc` failed before the change).
 
-Run 32 (`runs/r32_resistance_aware_full.rst`) ran the current flow (commit
-860b34f) from run 30's clock tree through `make signoff
-SIGNOFF_ARGS=--record`: resistance-aware global routes, the design repair
-again after the setup repair, a sizing-only repair on the final global
-routes and the ECO's route in new sessions. It is SIGNOFF FAIL with setup
-at -73.0 ps at SS (403 endpoints), worse than run 30, while routing is
-clean, data transition fell to 161 pins and hold is met (+3.4 ps at FF).
-`runs/signoff.csv` holds run 32's figures. The release stays run 30 at
-commit 7389d4b. Since then the resistance-aware routes and the repair on
-the final routes are options and off (commit 287fc0b), because run 32's
-extraction after the detailed route was no better than run 30's. The open
-items, with the best figure that a run has given:
+Run 35 (`runs/r35_injection_fix_build.rst`) is the layout of the current
+RTL, constraints and flow: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`
+from an empty build folder on a clone of commit 287fc0b, stopped during the
+ECO and taken on from the detailed route at commit b5117f9 (the same RTL,
+constraints and flow), then `make views`. About 6 hours 58 minutes of
+running to the GDS, not counting the ECO repair that the stop cut short
+(run 30: 5 hours 51 minutes), then about 45 minutes of sign-off. Its verdict is
+SIGNOFF OPEN: every check of `signoff` passes except its two pending items,
+setup at SS in `func` (-76.6 ps, 261 endpoints, TNS -2.979 ns) and data
+transition (135 pins over 100 ps at SS, worst 167.8 ps). Hold is met at
+every corner in both modes (+2.7 ps at FF). Routing (0 violations), DRC,
+LVS, parasitics, capacitance, port buffers, IR drop and power pass. The own
+checks pass five of six steps; the clock tree step fails on insertion
+(384.2 ps at SS), skew (86.8 ps), clock transition (82.2 ps) and the
+trunk's share of M6 and M7 (77.6%). `runs/signoff.csv` holds run 35's
+figures.
+
+Release 1.0 (`doc/release.rst`) is still run 30 at commit 7389d4b, laid out
+from the RTL before the change: SIGNOFF FAIL, with setup at -31.7 ps at SS
+and one routing violation. Its setup is better than run 35's, but its RTL
+has the INJECT fault that `doc/release.rst` describes, with a software
+workaround. No ECO script or metal patch was written for run 30's layout,
+so the change needed none to be carried over: run 35 is a new layout from
+synthesis. Run 32 (`runs/r32_resistance_aware_full.rst`, commit 860b34f,
+the RTL before the change) tried resistance-aware global routes and a
+sizing-only repair on the final global routes: setup -73.0 ps at SS. Both
+are now options and off (commit 287fc0b), because its extraction after the
+detailed route was no better than run 30's.
+
+The open items, with the best figure that a run has given:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Setup at SS in `func` | -31.7 ps, 131 endpoints, TNS -1.544 ns (run 30); run 32: -73.0 ps | Long nets between the banks and the response crossbar run through ten or more wire buffers in a row. The extraction reads far worse than the route's estimate (38.5 ps on run 30, 90.6 ps on run 32), and half of run 30's gap is clock skew, because the extracted clock trunk has 2.1 times the estimated resistance. Run 32's resistance-aware routes and repair on the final routes read better up to the extraction, but its ECO stopped at -20.0 ps on its estimate. |
-| Data transition | 161 pins over 100 ps at SS, worst 465.1 ps (run 32); run 30: 247, worst 274.4 ps | Wire-repair buffers on long nets across the channels. The ECO repairs no transition, because doing so took run 18's setup from -89.4 to -348.4 ps. |
-| Routing | 0 violations (run 32); run 30, the release: 1 corner spacing on M5 beside the trunk net clk_branch_127_net | Left by run 30's ECO route. Run 32's ECO routed in new sessions after each stop and ended clean. |
-| Clock trunk on M6/M7 | 78.7% against at least 95% (run 30, routed; run 32: 77.9%) | The detailed router moves a fifth of the trunk to M4 and M5. |
-| Clock transition | 69.1 ps at SS at the input of one leaf buffer, clk_leaf_155 (run 30; 68.5 ps in run 25; 73.2 ps in run 32) | The same trunk wires on thin layers. |
+| Setup at SS in `func` | current RTL: -76.6 ps, 261 endpoints, TNS -2.979 ns (run 35); RTL before the change: -31.7 ps, 131 endpoints (run 30) | Run 35's worst path goes from a request crossbar queue entry to the crossbar's age matrix (`u_request_crossbar.older[41]`) through 17 wire buffers in five chains, crossing the north strip's width three times. In runs 30 and 32 the worst paths were the long nets from the banks to the response crossbar. The global route's estimate moved from -46.1 ps (run 30) to -142.5 ps (run 35) on the same flow with a netlist of 307 more cells; which change did it was not traced. The extraction read 11.4 ps worse than the route's estimate on run 35, 38.5 ps on run 30 and 90.6 ps on run 32. |
+| Data transition | 135 pins over 100 ps at SS, worst 167.8 ps (run 35) | Wire-repair buffers on long nets across the channels. The ECO repairs no transition, because doing so took run 18's setup from -89.4 to -348.4 ps. |
+| Clock insertion and skew | run 30: 342.7 ps and 64.2 ps at SS, within 350 and 80; run 35: 384.2 ps and 86.8 ps | In run 35 the latest sinks are behind the directories' clock gates. After the clock tree the same check read 340.7 ps and 49.3 ps; the misses come from the routed trunk nets: one traced gate (bank 2, group 9) hangs straight on a trunk net and sees 63.2 ps of transition at its CLK pin. |
+| Clock trunk on M6/M7 | 78.7% against at least 95% (run 30; run 35: 77.6%) | The detailed router moves a fifth of the trunk to M4 and M5. |
+| Clock transition | 68.5 ps at SS at the input of a leaf buffer (run 25; run 30: 69.1 ps; run 35: 82.2 ps at `clk_trunk_47/A`) | The same trunk wires on thin layers. |
 
-`signoff/pending` lists each with its run. Its rows for `slack` and
+`signoff/pending` lists each with its runs. Its rows for `slack` and
 `electrical` name their items, `setup/func/SS` and `slew/*`, so any other
 miss of those checks (hold at any corner, recovery, removal, clock gating,
-pulse width, capacitance, fanout or port buffers) fails the sign-off run.
-Hold met at every corner in runs 30 and 32 (+2.2 ps and +3.4 ps at FF).
-Their capacitance, fanout and port-buffer items were not recorded one by
-one, and no sign-off run has judged them under these rows yet. The `slew`
-items also hold the clock pins, since the check does not split them from
-data pins. The own checks passed five of
-six steps; the clock tree step failed on the trunk share and the leaf
-transition. Run 30's views were read once (`runs/r30_release_build.rst`),
-and a `signoff run --release` on the build stopped at its drc check with
-the session, so it gave no verdict.
+pulse width, capacitance, fanout or port buffers) fails the sign-off run;
+in run 35 every other item of both checks passes (fanout has no item,
+since neither Liberty nor the constraints limit it). The `slew` items also
+hold the clock pins, since the check does not split them from data pins. Run 35's views were
+written by `make views` and each hand-off SDC loaded alone with no warning
+(`tests/check_views_sdc.sh`); they were not otherwise read through.
+`signoff run --release` has not been run on run 35, since its bars allow
+no open item.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | -1.9 ps after the placement repair (ideal clocks); on the final layout -31.7 ps at SS in `func` (131 endpoints, TNS -1.544 ns), +164.7 ps at TT, +226.8 ps at FF, and +334.5 ps at SS in `shift` (estimate: rests on the SRAM model, doc/integration.rst) | run 30, `signoff run` at commit 7389d4b |
-| Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency` |
-| Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload` |
-| Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,034 | run 12 synthesis (frozen RTL) |
-| Starting utilization | 54% | 53.9% at the fixed outline, 59% after the clock tree (estimate: rests on the SRAM model, doc/integration.rst) | run 12 |
-| Line and branch coverage | 90% | passes, in CI since commit 7412ee6 | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | passes, with survivors listed in `signoff/pending` | signoff mutants |
-| Setup and hold at SS and FF, all modes | no violation | setup -31.7 ps at SS in `func`, every other corner and mode met; hold +15.6 ps at SS, +9.5 ps at TT and +2.2 ps at FF in both modes (estimate: rests on the SRAM model, doc/integration.rst) | run 30, `signoff run` at commit 7389d4b |
-| Insertion delay, skew | 350 ps, 80 ps | 342.7 ps and 64.2 ps at SS, 240.2 ps and 50.3 ps at FF on the final layout (estimate: rests on the SRAM model, doc/integration.rst) | run 30, `tests/check_clock.tcl` |
-| Clock trunk wire on M6/M7 | at least 95% | 78.7% (9,553 of 12,144 um) on the final layout, under the target; run 25: 78.0% | run 30, `tests/check_clock.tcl` |
-| SLVT share of instances | at most 25% | 5.62% of logic cells, 5.57% of all standard cells | run 30, `tests/check_electrical.py` |
-| Transition, data and clock | 100 ps, 60 ps | data over 100 ps at 247 pins at SS, 77 at TT, 53 at FF, worst 274.4 ps (`signoff`); clock 40.5 ps at the register pins (`signoff`), but 69.1 ps at SS and 65.4 ps at FF at the input of the leaf buffer clk_leaf_155 (`tests/check_clock.tcl`) | run 30 |
-| Static IR drop per rail | 3% | 2.11% (14.75 mV) on the worse rail at the assumed bumps of `signoff/power_sources.toml`; 91.6 mW at TT on the workload, 52.4 mW of it the SRAMs (estimate: the SRAM's power is its Liberty view's plus the specification's 4 mW per macro) | run 30, `signoff run` |
+| Main clock `clk` at SS | 1.111 ns, within about 5% after placement | -14.1 ps after the placement repair (ideal clocks); on the final layout -76.6 ps at SS in `func` (261 endpoints, TNS -2.979 ns), +155.9 ps at TT, +219.1 ps at FF, and +376.7 ps at SS in `shift` (estimate: rests on the SRAM model, doc/integration.rst) | run 35, `signoff run` |
+| Uncontended read latency | at most 8 cycles | 8 at every core port, 8 at the fabric port | bench `test=latency`, in run 35's `signoff run` |
+| Sustained bank accesses per 1000 cycles | at least 3000 | 3193 | bench `test=workload`, in run 35's `signoff run` |
+| Synthesized cells (plan about 50,000) | 100,000 planned, 150,000 allowed | 100,333 standard cells and the 8 macros (100,341 in all) | run 35 synthesis (current RTL) |
+| Starting utilization | 54% | 53.9% at the fixed outline (run 12); run 35: 54.6% on the floorplan check's copy of the global placement, 60% at the finish (estimate: rests on the SRAM model, doc/integration.rst) | runs 12 and 35 |
+| Line and branch coverage | 90% | passes | run 35, `signoff run` (coverage) |
+| Mutants caught | 26 of 30, 14 of 20 | passes, with survivors 11 and 13 listed in `signoff/pending` | run 35, `signoff run` (mutants) |
+| Setup and hold at SS and FF, all modes | no violation | setup -76.6 ps at SS in `func`, every other corner and mode met; hold +13.6 ps at SS, +6.7 ps at TT and +2.7 ps at FF in both modes (estimate: rests on the SRAM model, doc/integration.rst) | run 35, `signoff run` |
+| Insertion delay, skew | 350 ps, 80 ps | 384.2 ps and 86.8 ps at SS, 279.2 ps and 75.4 ps at FF on the final layout, over the limits at SS; run 30: 342.7 ps and 64.2 ps (estimate: rests on the SRAM model, doc/integration.rst) | run 35, `tests/check_clock.tcl` |
+| Clock trunk wire on M6/M7 | at least 95% | 77.6% (9,721 of 12,534 um) on the final layout, under the target; run 30: 78.7% | run 35, `tests/check_clock.tcl` |
+| SLVT share of instances | at most 25% | 6.08% of logic cells, 6.12% of all standard cells | run 35, `tests/check_electrical.py` |
+| Transition, data and clock | 100 ps, 60 ps | data over 100 ps at 135 pins at SS, 47 at TT, 27 at FF, worst 167.8 ps (`signoff`); clock 51.2 ps at the register pins at TT (`signoff`), but 82.2 ps at SS at `clk_trunk_47/A` and 80.3 ps at FF at the CLK pin of a directory clock gate (`tests/check_clock.tcl`) | run 35 |
+| Static IR drop per rail | 3% | 2.11% (14.7 mV) on VSS and 1.17% on VDD at the assumed bumps of `signoff/power_sources.toml`; 91.2 mW at TT on the workload, 52.4 mW of it the SRAMs (estimate: the SRAM's power is its Liberty view's plus the specification's 4 mW per macro) | run 35, `signoff run` |
 
 Figures that rest on the abstract SRAM model (its typical-only timing, its
 power, its pins and outline) are estimates, and are marked so in the table;
