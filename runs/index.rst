@@ -367,3 +367,13 @@ record check compares each run with them.
      - none
      - 0 routing violations after the ECO's route; 0 routing violations and 0 DRC violations at sign-off
      - cell area 19,785 um2 (sign-off)
+   * - ``r37_clock_whatif.rst``
+     - clock what-if on run 35's final database and its extraction (``eco/whatif/``), one thread a trial, not placed or routed
+     - 100,341 (run 35's)
+     - run 35's
+     - -76.6 as routed; -86.1 with sizes only (latest sink 364.3 ps); -129.2 with the north-west quarter fed one level higher (latest sink 354.6 ps, estimate)
+     - -2.979 as routed
+     - not evaluated
+     - not routed
+     - not routed
+     -

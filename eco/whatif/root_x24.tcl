@@ -1,0 +1,1 @@
+whatif_size clk_root_1 BUFx24_ASAP7_75t_SL

@@ -52,6 +52,15 @@ own targets of setup and skew fail (sign-off's skew 112.4 ps), as does the
 record check, which has no row for the ECO. Run 36 is not a release and
 does not replace run 35's figures.
 
+Run 37 (`runs/r37_clock_whatif.rst`) timed edits of run 35's routed tree
+against its extraction before any routing. Feeding the late north-west
+quarter one level higher brings the latest sink to 354.6 ps on the
+estimate but costs 53 ps of setup, since run 35's repair relied on those
+late clocks, and sizes alone reach 364.3 ps. The tree of release 1.0's
+database met insertion and skew, so the next ECO carries both RTL changes
+to that database instead. Run 38 (`runs/r38_release_rebuild.rst`) rebuilds
+it from commit 7389d4b and has not yet reached the route.
+
 Release 1.0 (`doc/release.rst`) is still run 30 at commit 7389d4b, laid out
 from the RTL before both changes: SIGNOFF FAIL, with setup at -31.7 ps at
 SS and one routing violation. Its RTL has the INJECT fault that
@@ -68,7 +77,7 @@ The open items, with the best figure that a run has given:
 |---|---|---|
 | Setup at SS in `func` | frozen design: -76.6 ps, 261 endpoints, TNS -2.979 ns (run 35); its ECO: -60.6 ps in the finish report (run 36); RTL before the change: -31.7 ps, 131 endpoints (run 30) | The ECO's repair swaps threshold voltages only, so that no wire moves, and stopped at -48.3 ps on its estimate with the worst paths' cells at the fastest flavour. Run 35's worst path goes from a request crossbar queue entry to the crossbar's age matrix (`u_request_crossbar.older[41]`) through 17 wire buffers in five chains, crossing the north strip's width three times. In runs 30 and 32 the worst paths were the long nets from the banks to the response crossbar. The global route's estimate moved from -46.1 ps (run 30) to -142.5 ps (run 35) on the same flow with a netlist of 307 more cells; which change did it was not traced. The extraction read 11.4 ps worse than the route's estimate on run 35, 38.5 ps on run 30 and 90.6 ps on run 32. |
 | Data transition | 135 pins over 100 ps at SS, worst 167.8 ps (run 35) | Wire-repair buffers on long nets across the channels. The ECO repairs no transition, because doing so took run 18's setup from -89.4 to -348.4 ps. |
-| Clock insertion and skew | run 30: 342.7 ps and 64.2 ps at SS, within 350 and 80; run 35: 384.2 ps and 86.8 ps; run 36 (the ECO): 418.7 ps and 125.5 ps | In run 36 the trunk nets that the ECO's clock edits changed were routed again largely on M4 and M5 (`clk_trunk_87_net`: 87 of 152 um, 46.1 ps of wire delay). In run 35 the latest sinks are behind the directories' clock gates. After the clock tree the same check read 340.7 ps and 49.3 ps; the misses come from the routed trunk nets: one traced gate (bank 2, group 9) hangs straight on a trunk net and sees 63.2 ps of transition at its CLK pin. |
+| Clock insertion and skew | run 30: 342.7 ps and 64.2 ps at SS, within 350 and 80; run 35: 384.2 ps and 86.8 ps; run 36 (the ECO): 418.7 ps and 125.5 ps; run 37 found no edit of run 35's routed tree under 350 ps without a setup loss | In run 36 the trunk nets that the ECO's clock edits changed were routed again largely on M4 and M5 (`clk_trunk_87_net`: 87 of 152 um, 46.1 ps of wire delay). In run 35 the latest sinks are behind the directories' clock gates. After the clock tree the same check read 340.7 ps and 49.3 ps; the misses come from the routed trunk nets: one traced gate (bank 2, group 9) hangs straight on a trunk net and sees 63.2 ps of transition at its CLK pin. |
 | Clock trunk on M6/M7 | 78.7% against at least 95% (run 30; run 35: 77.6%; run 36: 72.8%) | The detailed router moves a fifth of the trunk to M4 and M5. |
 | Clock transition | 68.5 ps at SS at the input of a leaf buffer (run 25; run 30: 69.1 ps; run 35: 82.2 ps at `clk_trunk_47/A`; run 36: 135.8 ps at `clk_trunk_63_west/A`) | The same trunk wires on thin layers. |
 
@@ -205,6 +214,7 @@ database, on which the ECO's clock sizes were not chosen).
 | `eco/inject_spent.patch` | the RTL change and its testbench case, applied by `eco/sources.sh` to a copy of `rtl/` and `tb/` in build/eco/src, with build/eco/design.json naming the copy |
 | `eco/apply.tcl` | the change on the final database: an XNOR2 and an OA21 in front of each bank's `inject_spent` register, then the clock tree's edits (`eco/clock_edits.tcl`) and sizes (`eco/clock_sizes.tcl`); the wires of every changed net are removed |
 | `eco/clock_sizing.tcl` | writes `eco/clock_sizes.tcl` from the frozen database, its extraction and the same edits, whose nets it estimates |
+| `eco/whatif/` | clock what-if on the frozen database and its extraction (`clock_whatif.tcl`, with an edit file as `WHATIF_EDITS`, and `tree.py` for the table), outside the build |
 | `eco/route.tcl` | routes the nets without wires, with the router's later sessions where it stops on a pin without an access point (`eco/route_retry.tcl`) |
 | `eco/prepare.tcl`, `eco/repair.tcl`, `eco/eco.tcl` | the frozen design's timing ECO (`flow/eco_prepare.tcl`, `flow/eco_repair.tcl`, `flow/eco.tcl`), with setup repaired by threshold voltage swaps alone, whose cells keep their wires, and hold by buffers |
 | `signoff/apurimac_l2_eco.toml` | the ECO's sign-off configuration: the same limits, the patched sources, the resynthesised copy (`make eco_synth`) for the equivalence check, a `[frozen]` table against run 35's final database, its own targets (setup no worse than release 1.0's -31.7 ps, and sign-off's skew within 80 ps), and a planted fault (`eco/faults/spent_state_kept.patch`) that the bench must catch |
