@@ -377,3 +377,13 @@ record check compares each run with them.
      - not routed
      - not routed
      -
+   * - ``r38_release_rebuild.rst``
+     - the release build again, ``make finish`` from an empty build folder at 14 threads, commit 7389d4b; stopped during the global route with repair
+     - 100,034
+     -
+     - -1.910 after placement repair; -73.749 after the tree (both as run 30)
+     -
+     -
+     - not reached
+     - not routed
+     -
